@@ -112,8 +112,8 @@ blended sample is
 
 ``B_j = clamp((16*P0 + w1_j*(P1 - P0) + 128) >>> 8, 0, 1023)``
 
-and the residual is ``E_j = B_j - S``, where ``S`` is the source sample
-(11-bit signed, -1023 to 1023).
+and the residual is ``E_j = B_j - S``, where ``S`` is the unsigned 10-bit
+source sample, so the residual is an 11-bit signed value (-1023 to 1023).
 
 3.3 SATD
 --------
