@@ -115,7 +115,8 @@ again once the block fill of its CTU's ``end`` block has finished.
   still held or read by some engine;
 * an ``end`` candidate has been accepted and the next CTU's windows or source
   region are not complete;
-* the dispatch queue has fewer than two free entries.
+* the dispatch queue has fewer than two free entries;
+* four accepted candidates are waiting for an engine's descriptor slot.
 
 3 Candidate Word
 ================

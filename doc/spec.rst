@@ -348,7 +348,9 @@ of a ``first`` candidate until that block's fill is complete, after a ``last``
 candidate until the next block's window buffer is free in every engine (no
 engine holds or reads a candidate of the block two back), and after an ``end``
 candidate until the next CTU's windows and source region are complete. It is
-also low while the dispatch queue has fewer than two free entries.
+also low while the dispatch queue has fewer than two free entries, and while
+four accepted candidates wait in the dispatcher's skid buffer for a descriptor
+slot.
 
 With an engine free, a ``first`` candidate's first window read comes at most 6
 cycles after its acceptance: acceptance (0), window origin (1), top window read

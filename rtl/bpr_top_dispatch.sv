@@ -1,0 +1,394 @@
+// ----------------------------------------------------------------------------
+// bpr_top_dispatch.sv
+// Window check, skid buffer, engine choice and descriptors
+// ----------------------------------------------------------------------------
+
+module bpr_top_dispatch
+  import bpr_pkg::*;
+#(
+  parameter  int SKID_DEPTH = 2,
+  localparam int SW         = $clog2(SKID_DEPTH)
+) (
+  input  logic                                  clk,
+  input  logic                                  port_rst_n,
+  input  logic                                  rst_n,
+
+  // ---- newest accepted candidate -------------------------------------------
+  input  logic                                  in_valid,
+  input  logic [CAND_BITS-1:0]                  in_data,
+  input  logic [1:0]                            in_block,
+  input  logic                                  in_bank,
+
+  // ---- origin of a block, from its first candidate -------------------------
+  input  logic [1:0][7:0]                       origin_column,
+  input  logic [1:0][7:0]                       origin_row,
+  input  logic                                  origin_evaluated,
+  input  logic [1:0][3:0]                       origin_area_column,
+  input  logic [1:0][3:0]                       origin_area_row,
+
+  // ---- configuration banks -------------------------------------------------
+  input  logic [1:0][WEIGHTS*WEIGHT_BITS-1:0]   bank_weights,
+  input  logic [1:0][2:0]                       bank_filter,
+
+  // ---- engines -------------------------------------------------------------
+  output logic [3:0]                            desc_valid,
+  output logic [3:0][DESC_BITS-1:0]             desc_data,
+  input  logic [3:0]                            desc_ready,
+  input  logic [3:0]                            done_valid,
+  input  logic [3:0]                            done_buf,
+  input  logic [3:0]                            busy,
+  input  logic [3:0][1:0]                       buf_busy,
+
+  // ---- state for pacing, fill and status -----------------------------------
+  output logic [SW:0]                           skid_count,
+  output logic                                  dispatch_pending,
+  output logic [1:0]                            buffer_in_use,
+  output logic [3:0]                            engines_busy,
+  output logic                                  dispatched,
+  output logic [1:0]                            dispatched_block,
+  output logic                                  skipped,
+
+  // ---- collector queue -----------------------------------------------------
+  output logic                                  queue_push,
+  output logic [7:0]                            queue_tag,
+  output logic [7:0]                            queue_context,
+  output logic                                  queue_first,
+  output logic                                  queue_last,
+  output logic                                  queue_evaluated,
+  output logic [1:0]                            queue_engine,
+  output logic [MV_RATE_BITS-1:0]               queue_mv_rate,
+  output logic                                  queue_bank
+);
+
+  // ---- engine input registers ----------------------------------------------
+
+  logic [3:0]      desc_ready_q;
+  logic [3:0]      done_valid_q;
+  logic [3:0]      done_buf_q;
+  logic [3:0]      busy_q;
+  logic [3:0][1:0] buf_busy_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_ready_q <= 4'd0;
+      done_valid_q <= 4'd0;
+      done_buf_q   <= 4'd0;
+      busy_q       <= 4'd0;
+      buf_busy_q   <= '0;
+    end else begin
+      desc_ready_q <= desc_ready;
+      done_valid_q <= done_valid;
+      done_buf_q   <= done_buf;
+      busy_q       <= busy;
+      buf_busy_q   <= buf_busy;
+    end
+  end
+
+  assign engines_busy = busy_q;
+
+  // ---- block origins -------------------------------------------------------
+
+  // One set per window buffer, written in the cycle after a first candidate
+  // is accepted. A block's set is rewritten two blocks later, by which time
+  // all its candidates have been dispatched.
+
+  logic                 in_first;
+  logic [1:0][1:0][7:0] block_column;
+  logic [1:0][1:0][7:0] block_row;
+  logic [1:0]           block_bank;
+
+  assign in_first = in_data[CAND_FIRST];
+
+  always_ff @(posedge clk) begin
+    if (in_valid && in_first) begin
+      block_column[in_block[0]] <= origin_column;
+      block_row[in_block[0]]    <= origin_row;
+      block_bank[in_block[0]]   <= in_bank;
+    end
+  end
+
+  // ---- window check --------------------------------------------------------
+
+  // The check runs once per candidate, in the cycle after acceptance, and its
+  // result travels with the candidate. A first candidate takes it from the
+  // origin logic, since its block's origin is written at the same edge.
+
+  localparam int E_TAG      = 0;
+  localparam int E_CONTEXT  = 8;
+  localparam int E_FIRST    = 16;
+  localparam int E_LAST     = 17;
+  localparam int E_FILTER   = 18;
+  localparam int E_MV_RATE  = 20;
+  localparam int E_PHASES   = 35;
+  localparam int E_AREAS    = 51;
+  localparam int E_EVALUATED     = 67;
+  localparam int E_BLOCK    = 68;
+  localparam int E_BANK     = 70;
+  localparam int ENTRY_BITS = 71;
+
+  logic [1:0][3:0]       in_area_column;
+  logic [1:0][3:0]       in_area_row;
+  logic                  in_evaluated;
+  logic [ENTRY_BITS-1:0] in_entry;
+
+  always_comb begin
+    logic in_window;
+    in_window = 1'b1;
+    for (int l = 0; l < 2; l++) begin
+      logic [9:0]  integer_x;
+      logic [9:0]  integer_y;
+      logic [7:0]  origin_x;
+      logic [7:0]  origin_y;
+      logic [10:0] area_x;
+      logic [10:0] area_y;
+      integer_x  = in_data[(l == 0 ? CAND_L0_MVX : CAND_L1_MVX) + 4 +: MV_BITS - 4];
+      integer_y  = in_data[(l == 0 ? CAND_L0_MVY : CAND_L1_MVY) + 4 +: MV_BITS - 4];
+      origin_x    = block_column[in_block[0]][l];
+      origin_y    = block_row[in_block[0]][l];
+      area_x = {integer_x[9], integer_x} + {{3{origin_x[7]}}, origin_x};
+      area_y = {integer_y[9], integer_y} + {{3{origin_y[7]}}, origin_y};
+      in_window  &= ~area_x[10] & (area_x <= 11'd9) & ~area_y[10] & (area_y <= 11'd9);
+      in_area_column[l] = in_first ? origin_area_column[l] : area_x[3:0];
+      in_area_row[l]    = in_first ? origin_area_row[l] : area_y[3:0];
+    end
+    in_evaluated = in_first ? origin_evaluated : in_window;
+  end
+
+  always_comb begin
+    in_entry = '0;
+    in_entry[E_TAG +: 8]                = in_data[CAND_TAG +: 8];
+    in_entry[E_CONTEXT +: 8]            = in_data[CAND_CONTEXT +: 8];
+    in_entry[E_FIRST]                   = in_first;
+    in_entry[E_LAST]                    = in_data[CAND_LAST];
+    in_entry[E_FILTER +: 2]             = in_data[CAND_FILTER +: 2];
+    in_entry[E_MV_RATE +: MV_RATE_BITS] = in_data[CAND_MV_RATE +: MV_RATE_BITS];
+    for (int l = 0; l < 2; l++) begin
+      in_entry[E_PHASES + 8*l +: 4]     = in_data[(l == 0 ? CAND_L0_MVX : CAND_L1_MVX) +: 4];
+      in_entry[E_PHASES + 8*l + 4 +: 4] = in_data[(l == 0 ? CAND_L0_MVY : CAND_L1_MVY) +: 4];
+      in_entry[E_AREAS + 8*l +: 4]      = in_area_column[l];
+      in_entry[E_AREAS + 8*l + 4 +: 4]  = in_area_row[l];
+    end
+    in_entry[E_EVALUATED]                    = in_evaluated;
+    in_entry[E_BLOCK +: 2]              = in_block;
+    in_entry[E_BANK]                    = in_first ? in_bank : block_bank[in_block[0]];
+  end
+
+  // ---- skid buffer ---------------------------------------------------------
+
+  // A candidate that cannot go in the cycle after acceptance waits here.
+
+  logic [ENTRY_BITS-1:0] skid_entry [SKID_DEPTH];
+  logic [SW-1:0]         skid_read;
+  logic [SW-1:0]         skid_write;
+  logic                  from_skid;
+  logic                  head_valid;
+  logic [ENTRY_BITS-1:0] head;
+  logic                  head_pop;
+  logic                  push;
+  logic                  pop_skid;
+
+  assign from_skid  = skid_count != '0;
+  assign head_valid = from_skid | in_valid;
+  assign head       = from_skid ? skid_entry[skid_read] : in_entry;
+
+  assign push     = in_valid & ~(~from_skid & head_pop);
+  assign pop_skid = from_skid & head_pop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_count <= '0;
+      skid_read  <= '0;
+      skid_write <= '0;
+    end else begin
+      skid_count <= skid_count + (SW+1)'(push) - (SW+1)'(pop_skid);
+      skid_read  <= skid_read + SW'(pop_skid);
+      skid_write <= skid_write + SW'(push);
+    end
+
+    if (in_valid) begin
+      skid_entry[skid_write] <= in_entry;
+    end
+  end
+
+  // ---- engine choice -------------------------------------------------------
+
+  // An engine with an empty descriptor slot holds the credit. An idle one,
+  // with nothing held or running, goes before a busy one, then the lowest
+  // index.
+
+  logic [3:0]      credit;
+  logic [3:0][1:0] in_flight [2];
+  logic [3:0]      idle;
+  logic [3:0]      eligible;
+  logic [3:0]      choice;
+  logic            evaluated;
+  logic            go;
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      idle[e] = credit[e] & (in_flight[0][e] == 2'd0) & (in_flight[1][e] == 2'd0);
+    end
+    eligible = (idle != 4'd0) ? idle : credit;
+    choice   = eligible & (~eligible + 4'd1);
+  end
+
+  assign evaluated = head[E_EVALUATED];
+  assign head_pop  = head_valid & (~evaluated | (credit != 4'd0));
+  assign go        = head_pop & evaluated;
+
+  assign dispatched       = go;
+  assign dispatched_block = head[E_BLOCK +: 2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit <= 4'hF;
+    end else begin
+      credit <= (credit & ~({4{go}} & choice)) | desc_ready_q;
+    end
+  end
+
+  // ---- dispatch register ---------------------------------------------------
+
+  logic                  record_valid;
+  logic                  record_push;
+  logic [3:0]            record_engine;
+  logic [ENTRY_BITS-1:0] record;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_valid <= 1'b0;
+      record_push  <= 1'b0;
+    end else begin
+      record_valid <= go;
+      record_push  <= head_pop;
+    end
+    record_engine <= choice;
+    record        <= head;
+  end
+
+  assign dispatch_pending = record_push;
+  assign skipped          = record_push & ~record_valid;
+
+  // ---- candidates in flight ------------------------------------------------
+
+  // in_flight counts, per engine and window buffer, the candidates sent and
+  // not yet reported done. A candidate in the dispatch register or waiting
+  // for dispatch also holds its buffer.
+
+  logic record_buffer;
+
+  assign record_buffer = record[E_BLOCK];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_flight <= '{default: '0};
+    end else begin
+      for (int e = 0; e < 4; e++) begin
+        for (int b = 0; b < 2; b++) begin
+          in_flight[b][e] <= in_flight[b][e]
+                           + {1'b0, record_valid & record_engine[e] & (record_buffer == b[0])}
+                           - {1'b0, done_valid_q[e] & (done_buf_q[e] == b[0])};
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      buffer_in_use[b] = (record_valid & (record_buffer == b[0]))
+                       | (in_valid & (in_block[0] == b[0]));
+      for (int i = 0; i < SKID_DEPTH; i++) begin
+        buffer_in_use[b] |= ((SW+1)'(i) < skid_count)
+                          & (skid_entry[skid_read + SW'(i)][E_BLOCK] == b[0]);
+      end
+      for (int e = 0; e < 4; e++) begin
+        buffer_in_use[b] |= (in_flight[b][e] != 2'd0) | buf_busy_q[e][b];
+      end
+    end
+  end
+
+  // ---- descriptor registers ------------------------------------------------
+
+  logic [DESC_BITS-1:0] descriptor;
+  logic                 record_bank;
+  logic [2:0]           filter_setting;
+
+  assign record_bank    = record[E_BANK];
+  assign filter_setting = bank_filter[record_bank];
+
+  always_comb begin
+    descriptor[DESC_L0_COL +: 4]                    = record[E_AREAS +: 4];
+    descriptor[DESC_L0_ROW +: 4]                    = record[E_AREAS + 4 +: 4];
+    descriptor[DESC_L0_PHASE_X +: 4]                = record[E_PHASES +: 4];
+    descriptor[DESC_L0_PHASE_Y +: 4]                = record[E_PHASES + 4 +: 4];
+    descriptor[DESC_L1_COL +: 4]                    = record[E_AREAS + 8 +: 4];
+    descriptor[DESC_L1_ROW +: 4]                    = record[E_AREAS + 12 +: 4];
+    descriptor[DESC_L1_PHASE_X +: 4]                = record[E_PHASES + 8 +: 4];
+    descriptor[DESC_L1_PHASE_Y +: 4]                = record[E_PHASES + 12 +: 4];
+    descriptor[DESC_BUFFER]                         = record[E_BLOCK];
+    descriptor[DESC_GENERATION]                     = ~record[E_BLOCK + 1];
+    descriptor[DESC_SLOT +: 2]                      = record[E_BLOCK +: 2];
+    descriptor[DESC_FILTER +: 2]                    = filter_setting[2] ? filter_setting[1:0]
+                                                                        : record[E_FILTER +: 2];
+    descriptor[DESC_WEIGHTS +: WEIGHTS*WEIGHT_BITS] = bank_weights[record_bank];
+    descriptor[DESC_BANK]                           = record_bank;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      if (!port_rst_n) begin
+        desc_valid[e] <= 1'b0;
+      end else begin
+        desc_valid[e] <= record_valid & record_engine[e];
+      end
+      if (record_valid && record_engine[e]) begin
+        desc_data[e] <= descriptor;
+      end
+    end
+  end
+
+  // ---- collector queue -----------------------------------------------------
+
+  always_comb begin
+    queue_push      = record_push;
+    queue_tag       = record[E_TAG +: 8];
+    queue_context   = record[E_CONTEXT +: 8];
+    queue_first     = record[E_FIRST];
+    queue_last      = record[E_LAST];
+    queue_evaluated = record_valid;
+    queue_engine    = {record_engine[3] | record_engine[2], record_engine[3] | record_engine[1]};
+    queue_mv_rate   = record[E_MV_RATE +: MV_RATE_BITS];
+    queue_bank      = record_bank;
+  end
+
+  // ---- assertions ----------------------------------------------------------
+
+  // A candidate that finds nothing ahead of it and an idle engine leaves the
+  // top's descriptor register two cycles after acceptance.
+  a_trip_descriptor: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ($past(in_valid & ~from_skid & in_evaluated & (idle != 4'd0) & rst_n, 2)
+     & $past(port_rst_n))
+    |-> (desc_valid != 4'd0))
+    else $error("descriptor of a candidate with an idle engine was late");
+
+  a_skid_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    in_valid |-> (skid_count < (SW+1)'(SKID_DEPTH)))
+    else $error("skid buffer overflow");
+
+  a_credit_spent: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    go |-> ((choice & credit) != 4'd0))
+    else $error("descriptor sent without a credit");
+
+  a_credit_return: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (desc_ready_q & credit) == 4'd0)
+    else $error("descriptor credit returned twice");
+
+  for (genvar e = 0; e < 4; e++) begin : g_assert
+    for (genvar b = 0; b < 2; b++) begin : g_buffer
+      a_done_counted: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        (done_valid_q[e] & (done_buf_q[e] == b[0])) |-> (in_flight[b][e] != 2'd0))
+        else $error("engine %0d reported a candidate of buffer %0d that was never sent", e, b);
+    end
+  end
+
+endmodule

@@ -1,0 +1,72 @@
+// ----------------------------------------------------------------------------
+// bpr_top_queue.sv
+// In-order candidate queue from dispatch to collector
+// ----------------------------------------------------------------------------
+
+module bpr_top_queue #(
+  parameter  int WIDTH = 37,
+  parameter  int DEPTH = 32,
+  localparam int PW    = $clog2(DEPTH)
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head_data,
+  output logic [PW:0]      count
+);
+
+  // The head entry sits in a register of its own, so that the collector
+  // decides on register outputs. The store behind it takes the rest, and
+  // count covers both.
+
+  logic [WIDTH-1:0] entry [DEPTH];
+  logic [PW-1:0]    write_pointer;
+  logic [PW-1:0]    read_pointer;
+  logic [PW:0]      stored;
+  logic             head_free;
+  logic             refill;
+  logic             direct;
+  logic             store;
+
+  assign head_free = pop | ~head_valid;
+  assign refill    = head_free & (stored != '0);
+  assign direct    = head_free & (stored == '0) & push;
+  assign store     = push & ~direct;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      stored        <= '0;
+      head_valid    <= 1'b0;
+      count         <= '0;
+    end else begin
+      write_pointer <= write_pointer + PW'(store);
+      read_pointer  <= read_pointer + PW'(refill);
+      stored        <= stored + (PW+1)'(store) - (PW+1)'(refill);
+      head_valid    <= ~head_free | refill | direct;
+      count         <= count + (PW+1)'(push) - (PW+1)'(pop);
+    end
+
+    if (store) begin
+      entry[write_pointer] <= push_data;
+    end
+    if (refill) begin
+      head_data <= entry[read_pointer];
+    end else if (direct) begin
+      head_data <= push_data;
+    end
+  end
+
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    push |-> (count != (PW+1)'(DEPTH)) || pop)
+    else $error("candidate queue overflow");
+
+  a_no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    pop |-> head_valid)
+    else $error("candidate queue underflow");
+
+endmodule
