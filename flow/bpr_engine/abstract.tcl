@@ -1,0 +1,64 @@
+# ----------------------------------------------------------------------------
+# abstract.tcl
+# Engine abstract and timing view of one corner
+# ----------------------------------------------------------------------------
+
+source flow/common.tcl
+
+# Each corner's view is written in a session of its own: with both loaded,
+# the fast view would take the slow clock-to-output and hide hold misses at
+# the top. The constraints leave out the port drivers, which the model would
+# otherwise count into every arc.
+set corner $::env(VIEW_CORNER)
+set port_drivers 0
+
+flow_read_stage place $corner
+flow_constraints
+estimate_parasitics -placement
+
+# ---- timing view ------------------------------------------------------------
+
+write_timing_model -corner $corner -library_name bpr_engine_$corner $flow_build/bpr_engine_$corner.lib
+
+# The abstract and the feed points come from the slow session alone.
+if {$corner ne "ss"} {
+  exit
+}
+
+# ---- abstract ---------------------------------------------------------------
+
+write_abstract_lef -bloat_occupied_layers $flow_build/bpr_engine.lef
+
+# ---- feed points ------------------------------------------------------------
+
+# The engine's own drop analysis is fed only where the top's M7 straps over
+# it cross its M6 supply pins. The top places those straps from the engine's
+# outline, ground first, so the points are the same for every engine. They
+# are written as the [power] table that the engine's sign-off configuration
+# includes.
+set block [ord::get_db_block]
+set width [flow_um [[$block getDieArea] dx]]
+set pitch $setting(engine_straps.pitch)
+set first(VSS) $setting(engine_straps.offset)
+set first(VDD) [expr {$first(VSS) + $setting(engine_straps.width) + $setting(engine_straps.spacing)}]
+
+set table [open $flow_build/power_sources.toml w]
+puts $table "\[power\]"
+foreach net {VDD VSS} {
+  set points {}
+  foreach pin [[$block findBTerm $net] getBPins] {
+    foreach shape [$pin getBoxes] {
+      set x0 [flow_um [$shape xMin]]
+      set x1 [flow_um [$shape xMax]]
+      set y [expr {([flow_um [$shape yMin]] + [flow_um [$shape yMax]]) / 2}]
+      set layer [[$shape getTechLayer] getName]
+      for {set x $first($net)} {$x < $width} {set x [expr {$x + $pitch}]} {
+        if {$x >= $x0 && $x <= $x1} {
+          lappend points [format {["%s", %.3f, %.3f]} $layer $x $y]
+        }
+      }
+    }
+  }
+  puts $table "sources.$net = \[\n  [join $points ",\n  "]\n\]"
+}
+close $table

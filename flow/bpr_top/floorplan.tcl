@@ -1,0 +1,142 @@
+# ----------------------------------------------------------------------------
+# floorplan.tcl
+# Top outline, engines, macros, pins, taps, grid and scan flops
+# ----------------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/scan.tcl
+source flow/floorplan_util.tcl
+
+# ---- design -----------------------------------------------------------------
+
+flow_read_netlist $flow_build/synth.v
+flow_constraints
+flow_dont_use
+
+# ---- outline ----------------------------------------------------------------
+
+# The core holds the cells, counted as their scan twins, the eight macros and
+# the four engines at 62% utilization, 1.5 times as tall as it is wide.
+set utilization [flow_setting utilization]
+set aspect      [flow_setting aspect]
+set margin      [flow_setting margin]
+
+set cell_area  [fp_cell_area_with_scan]
+set macro_area [fp_macro_area]
+lassign [fp_core_size [expr {($cell_area + $macro_area) / $utilization}] $aspect] core_width core_height
+puts [format "floorplan: cells %.0f um2, macros and engines %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+
+initialize_floorplan -site $kit_site \
+  -die_area  [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $kit_dir/openRoad/make_tracks.tcl
+
+# ---- scan flops -------------------------------------------------------------
+
+scan_swap
+
+# ---- engines ----------------------------------------------------------------
+
+# The engines stand in a 2x2 array in the south-east corner, above a 40 um
+# band for APB, configuration and the crossings, with plain channels of
+# 12 um between them.
+set engines    [fp_macros bpr_engine *]
+set south_band [flow_setting south_band]
+set channel    [flow_setting channel]
+fp_expect $engines 4 "engines"
+
+lassign [fp_size [lindex $engines 0]] engine_width engine_height
+lassign [fp_core] core_x core_y core_right core_top
+lassign [fp_site] site_width row_height
+set column_step [expr {$engine_width + floor($channel / $site_width + 1e-6) * $site_width}]
+set row_step    [expr {$engine_height + floor($channel / $row_height + 1e-6) * $row_height}]
+set array_x     [expr {$core_right - $column_step - $engine_width}]
+set array_y     [expr {$core_y + [fp_rows_up $south_band]}]
+set west_column [expr {$array_x - $core_x}]
+puts [format "floorplan: engine channels %.2f um across, %.2f um up; west column %.2f um" \
+  [expr {$column_step - $engine_width}] [expr {$row_step - $engine_height}] $west_column]
+
+foreach inst $engines position {0 1 2 3} {
+  set x [expr {$array_x + ($position % 2) * $column_step}]
+  set y [expr {$array_y + ($position / 2) * $row_step}]
+  fp_place $inst $x $y R0
+}
+set array_top [lindex [fp_box [lindex $engines 3]] 3]
+
+# ---- macros -----------------------------------------------------------------
+
+# The eight macros stand in a row along the north edge, east of the west
+# column, next to the fill pins. Each pair of even and odd words faces each
+# other (the west one turned MY, the east one R0), so that both share one
+# channel of read, write and alignment logic.
+set windows [fp_macros fakeram7_256x256 *]
+set regions [fp_macros fakeram_256x128 *]
+fp_expect $windows 4 "window macros"
+fp_expect $regions 4 "source region macros"
+
+set pair_channel 12.0
+set macros [concat $windows $regions]
+set row_width 0.0
+foreach inst $macros {
+  set row_width [expr {$row_width + [lindex [fp_size $inst] 0]}]
+}
+set row_width [expr {$row_width + 4 * $pair_channel}]
+set pair_gap  [expr {($core_right - $array_x - $row_width) / 4}]
+if {$pair_gap < 0} {
+  error "floorplan: the macro row needs [format %.1f $row_width] um east of the west column"
+}
+
+set x [expr {$array_x + $pair_gap / 2}]
+foreach {west east} $macros {
+  lassign [fp_size $west] width height
+  fp_place $west $x [expr {$core_top - $height}] MY
+  set x [expr {$x + $width + $pair_channel}]
+  lassign [fp_size $east] width height
+  fp_place $east $x [expr {$core_top - $height}] R0
+  set x [expr {$x + $width + $pair_gap}]
+}
+set macro_bottom [tcl::mathfunc::min {*}[lmap inst $macros { lindex [fp_box $inst] 1 }]]
+if {$macro_bottom - $array_top < 20.0} {
+  error "floorplan: only [format %.1f [expr {$macro_bottom - $array_top}]] um between the engines and the macro row"
+}
+puts [format "floorplan: fill band %.2f um between the engines and the macro row" [expr {$macro_bottom - $array_top}]]
+
+# Rows stop 2 um short of every macro and engine, and the 6 um in front of
+# each macro's pin edge are held at half density for the SRAM hold buffers.
+set keepout     [flow_setting keepout]
+set pin_strip   6.0
+set pin_density 50
+foreach inst $macros {
+  fp_pin_side_density $inst $keepout $pin_strip $pin_density
+}
+
+# ---- taps -------------------------------------------------------------------
+
+tapcell -distance 24 \
+  -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $keepout -halo_width_y $keepout
+
+# ---- power grid -------------------------------------------------------------
+
+source flow/bpr_top/pdn.tcl
+
+# ---- pins -------------------------------------------------------------------
+
+# Candidates, results, clk and rst_n on the west edge (M4), reference fill
+# over the window macros and source fill over the region macros on the north
+# edge (M5), and APB, pclk, presetn and scan on the south edge (M5).
+set windows_x     [lindex [fp_box [lindex $windows 0]] 0]
+set windows_right [lindex [fp_box [lindex $windows end]] 2]
+set regions_x     [lindex [fp_box [lindex $regions 0]] 0]
+set regions_right [lindex [fp_box [lindex $regions end]] 2]
+
+set_io_pin_constraint -pin_names [get_ports {cand_* res_* clk rst_n}]     -region left:*
+set_io_pin_constraint -pin_names [get_ports ref_*]                        -region top:$windows_x-$windows_right
+set_io_pin_constraint -pin_names [get_ports src_*]                        -region top:$regions_x-$regions_right
+set_io_pin_constraint -pin_names [get_ports {apb_* pclk presetn scan_*}] -region bottom:*
+place_pins -ver_layers M5 -hor_layers M4 -corner_avoidance 4
+
+# ---- save -------------------------------------------------------------------
+
+flow_save floorplan
+flow_report floorplan

@@ -1,0 +1,198 @@
+# ----------------------------------------------------------------------------
+# common.tcl
+# Views, constraints, saving and reports for every stage
+# ----------------------------------------------------------------------------
+
+source flow/kit.tcl
+source flow/settings.tcl
+
+set flow_level $::env(LEVEL)
+set flow_build $::env(BUILD_DIR)
+set flow_engine_build [expr {[info exists ::env(ENGINE_BUILD_DIR)] ? $::env(ENGINE_BUILD_DIR) : "build/bpr_engine"}]
+file mkdir $flow_build
+
+# ---- hooks ------------------------------------------------------------------
+
+# The tool's own settings live outside the flow, in an optional file of
+# hook_* procs. flow_hook calls one where the flow has a place for it, and
+# flow_step runs a command through a hook of its name where there is one.
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+  source $::env(FLOW_HOOKS)
+}
+
+proc flow_hook {name} {
+  if {[info commands hook_$name] ne ""} {
+    hook_$name
+  }
+}
+
+proc flow_step {command args} {
+  if {[info commands hook_$command] ne ""} {
+    hook_$command {*}$args
+  } else {
+    $command {*}$args
+  }
+}
+
+# ---- units ------------------------------------------------------------------
+
+proc flow_um {length} {
+  expr {double($length) / [[ord::get_db_tech] getDbUnitsPerMicron]}
+}
+
+proc flow_um2 {area} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  expr {double($area) / $dbu / $dbu}
+}
+
+# ---- views ------------------------------------------------------------------
+
+# The stages time setup at the slow corner and hold at the fast one. The
+# typical corner serves the engine's views. The macros have a typical view
+# only, which serves every corner.
+set flow_kit_corners   {ss SS tt TT ff FF}
+set flow_stage_corners {ss ff}
+
+proc flow_read_liberty {{corners ""}} {
+  global flow_level flow_kit_corners flow_stage_corners flow_engine_build
+  if {$corners eq ""} {
+    set corners $flow_stage_corners
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    set kit_corner [dict get $flow_kit_corners $corner]
+    foreach file [kit_liberty $kit_corner] {
+      read_liberty -corner $corner $file
+    }
+    foreach file [kit_macro_liberty $flow_level] {
+      read_liberty -corner $corner $file
+    }
+    if {$flow_level eq "bpr_top"} {
+      read_liberty -corner $corner $flow_engine_build/bpr_engine_$corner.lib
+    }
+  }
+}
+
+proc flow_read_lef {} {
+  global flow_level flow_engine_build
+  read_lef -tech [kit_tech_lef]
+  foreach file [kit_cell_lef] {
+    read_lef -library $file
+  }
+  foreach file [kit_macro_lef $flow_level] {
+    read_lef -library $file
+  }
+  if {$flow_level eq "bpr_top"} {
+    read_lef -library $flow_engine_build/bpr_engine.lef
+  }
+}
+
+# A new design from the synthesized netlist.
+proc flow_read_netlist {netlist} {
+  global flow_level
+  flow_read_lef
+  flow_read_liberty
+  read_verilog $netlist
+  link_design $flow_level
+}
+
+# A saved stage of this level, at both corners or at those given.
+proc flow_read_stage {stage {corners ""}} {
+  global flow_build
+  flow_read_liberty $corners
+  read_db $flow_build/$stage.odb
+}
+
+# ---- constraints ------------------------------------------------------------
+
+proc flow_constraints {{mode func}} {
+  global flow_level kit_dir
+  set suffix [expr {$mode eq "func" ? "" : ".$mode"}]
+  read_sdc constraints/$flow_level$suffix.sdc
+  source $kit_dir/setRC.tcl
+  flow_hook after_constraints
+}
+
+proc flow_setting {name} {
+  global setting flow_level
+  return $setting($flow_level.$name)
+}
+
+proc flow_routing_layers {} {
+  lassign [flow_setting signal_layers] bottom top
+  set_routing_layers -signal $bottom-$top
+}
+
+# ---- cells ------------------------------------------------------------------
+
+# Only the flavours of synthesis may be used, and nothing that the kit bars
+# for routing or that has no scan twin.
+proc flow_dont_use {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*}
+}
+
+proc flow_std_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![$master isPad]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+# ---- saving -----------------------------------------------------------------
+
+proc flow_save {stage} {
+  global flow_build
+  write_db  $flow_build/$stage.odb
+  write_def $flow_build/$stage.def
+}
+
+# ---- reports ----------------------------------------------------------------
+
+# Cell count, areas, utilization and setup slack at the slow corner.
+proc flow_report {stage} {
+  global flow_build flow_level
+  set block [ord::get_db_block]
+  set cells 0
+  set cell_area 0.0
+  set macro_area 0.0
+  set taps 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [flow_um2 [expr {[$master getWidth] * [$master getHeight]}]]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+      incr taps
+      set cell_area [expr {$cell_area + $area}]
+    } else {
+      incr cells
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [flow_um2 [expr {[$core dx] * [$core dy]}]]
+  set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+  set wns [worst_slack -max]
+  set tns [total_negative_slack -max]
+
+  set report [open $flow_build/${stage}_report.txt w]
+  puts $report "level         $flow_level"
+  puts $report "stage         $stage"
+  puts $report [format "core_um       %.2f x %.2f" [flow_um [$core dx]] [flow_um [$core dy]]]
+  puts $report "cells         $cells"
+  puts $report "taps          $taps"
+  puts $report [format "cell_area_um2 %.1f" $cell_area]
+  puts $report [format "macro_um2     %.1f" $macro_area]
+  puts $report [format "core_um2      %.1f" $core_area]
+  puts $report [format "utilization   %.1f%%" $utilization]
+  puts $report [format "worst_ps      %.1f" $wns]
+  puts $report [format "wns_ps        %.1f" [expr {min(0.0, $wns)}]]
+  puts $report [format "tns_ps        %.1f" $tns]
+  close $report
+
+  report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $flow_build/${stage}_paths.txt
+}
