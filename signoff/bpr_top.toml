@@ -1,0 +1,108 @@
+# ----------------------------------------------------------------------------
+# bpr_top.toml
+# Sign-off of the top level
+# ----------------------------------------------------------------------------
+
+include = "signoff/bpr_top.limits.toml"
+design  = "design.json"
+
+# ---- files ------------------------------------------------------------------
+
+[files]
+synth = "build/bpr_top/synth.v"
+def   = "build/bpr_top/final.def"
+gds   = "build/bpr_top/final.gds"
+
+# ---- modes ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/bpr_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bpr_top.shift.sdc"]
+
+# ---- ports ------------------------------------------------------------------
+
+[[timing.port]]
+name       = ["ref_ready", "src_ready"]
+modes      = ["func", "shift"]
+output_pct = [0, 50]
+
+[[timing.port]]
+name      = ["res_ready"]
+modes     = ["func", "shift"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name       = ["scan_*"]
+modes      = ["func", "shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name    = ["*"]
+modes   = ["func", "shift"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+
+# ---- macros -----------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["rtl/macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "bpr_engine"
+lef  = "build/bpr_engine/bpr_engine.lef"
+gds  = "build/bpr_engine/final.gds"
+lib  = { slow = "build/bpr_engine/bpr_engine_ss.lib", typical = "build/bpr_engine/bpr_engine_tt.lib", fast = "build/bpr_engine/bpr_engine_ff.lib" }
+
+# ---- scan -------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the plain flops after the floorplan; the top's clk flops form chains 32 to 35 and its pclk flops chain 36, stitched after the first placement, and the RTL ties those scan outputs low"
+
+# ---- crossings --------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+reason = "the core reset enters its own three-stage synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+reason = "the APB reset enters its own three-stage synchronizer on pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.commit_request*", "u_apb.fetch_acknowledge*", "u_apb.snapshot_acknowledge*",
+          "u_config.commit_acknowledge*", "u_config.fetch_request*", "u_config.snapshot_request*"]
+reason = "request and acknowledge levels of the commit, fetch and snapshot handshakes, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.shadow*"]
+reason = "the committed shadow stands still from its commit or fetch request until the core acknowledges the copy"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config.snapshot*"]
+reason = "the status snapshot stands still while its request is raised, until the APB side acknowledges"
