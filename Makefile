@@ -133,3 +133,51 @@ $(foreach level,$(LEVELS),$(level)-picture): %-picture: %-place
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+# ---- sign-off groups --------------------------------------------------------
+
+# Each run gets its own output folder, since a run empties its folder first.
+# The engine's configuration reads the feed points that its abstract stage
+# writes, so that stage comes first.
+SIGNOFF_CONFIG_bpr_engine := signoff/bpr_engine.toml
+SIGNOFF_CONFIG_bpr_top    := signoff/bpr_top.toml
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: function early $(foreach level,$(LEVELS),$(level)-function $(level)-early)
+function: $(foreach level,$(LEVELS),$(level)-function)
+early: $(foreach level,$(LEVELS),$(level)-early)
+
+$(foreach level,$(LEVELS),$(level)-function): %-function: bpr_engine-abstract
+	signoff run $(SIGNOFF_CONFIG_$*) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/$*.function -j $(THREADS)
+
+$(foreach level,$(LEVELS),$(level)-early): %-early: %-place
+	signoff run $(SIGNOFF_CONFIG_$*) --early $(BUILD)/$*/place.def --out $(BUILD)/signoff/$*.early -j $(THREADS)
+
+# ---- placed timing ----------------------------------------------------------
+
+# The trial netlist is held to placed setup slack within 5% of the period.
+PLACED_WNS_LIMIT_PS ?= -37.0
+
+.PHONY: placed-timing $(foreach level,$(LEVELS),$(level)-placed-timing)
+placed-timing: $(foreach level,$(LEVELS),$(level)-placed-timing)
+
+$(foreach level,$(LEVELS),$(level)-placed-timing): %-placed-timing: %-place
+	@wns=$$(awk '$$1 == "wns_ps" { print $$2 }' $(BUILD)/$*/place_report.txt); \
+	  if [ -z "$$wns" ]; then echo "$*: no WNS in place_report.txt"; exit 1; fi; \
+	  if awk -v wns=$$wns -v limit=$(PLACED_WNS_LIMIT_PS) 'BEGIN { exit !(wns >= limit) }'; then \
+	    echo "$*: placed WNS $$wns ps, limit $(PLACED_WNS_LIMIT_PS) ps"; \
+	  else echo "$*: placed WNS $$wns ps is below the limit of $(PLACED_WNS_LIMIT_PS) ps"; exit 1; fi
+
+# ---- test -------------------------------------------------------------------
+
+# What CI runs: both levels at full size as far as the flow goes, their
+# constraints and taps, equivalence of the synthesized netlists, the
+# floorplan targets, then the function checks of both levels.
+.PHONY: test
+test:
+	$(MAKE) bpr_engine-place bpr_top-place
+	$(MAKE) early
+	$(MAKE) bpr_engine-eqcheck bpr_top-eqcheck
+	$(MAKE) bpr_engine-check-floorplan bpr_top-check-floorplan
+	$(MAKE) placed-timing
+	$(MAKE) function

@@ -23,4 +23,9 @@ set options {}
 foreach control {"Nets/Power" "Nets/Ground"} {
   lappend options -display_option [list $control false]
 }
-save_image -resolution 0.1 {*}$options $picture
+# Microns per pixel; the README's small picture uses a coarser one.
+set resolution 0.1
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution {*}$options $picture
