@@ -7,7 +7,7 @@ package bpr_pkg;
 
   // ---- sizing ---------------------------------------------------------------
 
-  localparam int SAMPLES_PER_CYCLE = 4;
+  localparam int SAMPLES_PER_CYCLE = 2;
   localparam int SEGMENT_SAMPLES   = SAMPLES_PER_CYCLE + 7;
   localparam int SEGMENTS_PER_ROW  = 16 / SAMPLES_PER_CYCLE;
   localparam int AREA_ROWS         = 23;
