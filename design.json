@@ -34,29 +34,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.741, "target_ns": 0.741},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.741,
+      "target_ns": 0.741
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "bpr_top_tb",
-    "files": ["model/bpr_model_pkg.sv", "tb/bpr_top_tb.sv"],
+    "files": [
+      "model/bpr_model_pkg.sv",
+      "tb/bpr_top_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 25,
+    "plusargs": [
+      "+test=workload",
+      "+test=fill_race",
+      "+test=ctu_change",
+      "+test=config",
+      "+test=config_reset",
+      "+test=reset_core +seed=1",
+      "+test=reset_core +seed=2",
+      "+test=reset_apb",
+      "+test=edges",
+      "+test=apb",
+      "+test=mixed +seed=3"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/bpr_model_pkg.sv",
-  "macros": ["fakeram7_64x256", "fakeregfile_128x64", "fakeram7_256x256", "fakeram_256x128", "bpr_engine"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeregfile_128x64",
+    "fakeram7_256x256",
+    "fakeram_256x128",
+    "bpr_engine"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "Makefile",
-    "sdc": ["constraints/bpr_top.sdc"]
+    "sdc": [
+      "constraints/bpr_top.sdc"
+    ]
   },
-  "goal": {"figure": "period_ns", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "period_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -181,8 +181,10 @@ module bpr_top_apb #(
     endcase
   end
 
+  // The port opens only once both stages have released, so that read data
+  // is no longer held in reset when an access completes.
   always_ff @(posedge pclk) begin
-    if (!port_rst_n) begin
+    if (!port_rst_n || !rst_n) begin
       apb_pready <= 1'b0;
     end else begin
       apb_pready <= 1'b1;
