@@ -36,21 +36,25 @@ module bpr_engine_hfilter
 
   // These registers launch the slowest paths of the filter. They load through
   // a multiplexer, because a clock gate's later clock would shorten those
-  // paths.
+  // paths. Each column has its own copy, so that a register drives a single
+  // filter. The copies rely on synthesis keeping equal registers apart.
 
-  logic [57:0] coef [2];
+  logic [57:0] coef [2][N];
 
   always_ff @(posedge clk) begin
     if (taps_load) begin
-      coef[0] <= taps_l0;
-      coef[1] <= taps_l1;
+      for (int c = 0; c < N; c++) begin
+        coef[0][c] <= taps_l0;
+        coef[1][c] <= taps_l1;
+      end
     end
   end
 
-  // ---- stage 1: four pair sums per sample ----------------------------------
+  // ---- stage 1: filter sum per sample in carry-save form -------------------
 
   logic [SEGW-1:0] samples [2];
-  logic [4*19-1:0] fir_pairs [2][N];
+  logic [18:0]     fir_sum [2][N];
+  logic [18:0]     fir_carry [2][N];
 
   assign samples[0] = a_samples_l0;
   assign samples[1] = a_samples_l1;
@@ -68,8 +72,9 @@ module bpr_engine_hfilter
         .WIDTH        (19)
       ) u_fir (
         .samples (taps_in),
-        .digits  (coef[l]),
-        .partial (fir_pairs[l][c])
+        .digits  (coef[l][c]),
+        .sum     (fir_sum[l][c]),
+        .carry   (fir_carry[l][c])
       );
     end
   end
@@ -78,7 +83,8 @@ module bpr_engine_hfilter
   logic                s1_first;
   logic [4:0]          s1_row;
   logic [SEG_BITS-1:0] s1_seg;
-  logic [4*19-1:0]     s1_pairs [2][N];
+  logic [18:0]         s1_sum [2][N];
+  logic [18:0]         s1_carry [2][N];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -89,10 +95,11 @@ module bpr_engine_hfilter
     s1_first <= a_first;
     s1_row   <= a_row;
     s1_seg   <= a_seg;
-    s1_pairs <= fir_pairs;
+    s1_sum   <= fir_sum;
+    s1_carry <= fir_carry;
   end
 
-  // ---- stage 2: sum and shift ----------------------------------------------
+  // ---- stage 2: carry-propagate sum and shift ------------------------------
 
   // The sum is exact in 19 bits, since the horizontal sum before the shift
   // lies in -28644 to 94116.
@@ -102,8 +109,7 @@ module bpr_engine_hfilter
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       for (int c = 0; c < N; c++) begin
-        h_next[l][c*16 +: 16] = 16'($signed(s1_pairs[l][c][18:0] + s1_pairs[l][c][37:19]
-                                           + s1_pairs[l][c][56:38] + s1_pairs[l][c][75:57]) >>> 2);
+        h_next[l][c*16 +: 16] = 16'($signed(s1_sum[l][c] + s1_carry[l][c]) >>> 2);
       end
     end
   end

@@ -38,14 +38,18 @@ module bpr_engine_vfilter
   // The coefficients change under the first segment of a candidate, which is
   // area row 0 and gives no output. As in the horizontal filter they load
   // through a multiplexer, because a clock gate's later clock would shorten
-  // the slowest paths of the filter.
+  // the slowest paths of the filter. Each column has its own copy, so that a
+  // register drives a single filter. The copies rely on synthesis keeping
+  // equal registers apart.
 
-  logic [57:0] coef [2];
+  logic [57:0] coef [2][N];
 
   always_ff @(posedge clk) begin
     if (h_valid && h_first) begin
-      coef[0] <= taps_l0;
-      coef[1] <= taps_l1;
+      for (int c = 0; c < N; c++) begin
+        coef[0][c] <= taps_l0;
+        coef[1][c] <= taps_l1;
+      end
     end
   end
 
@@ -91,11 +95,12 @@ module bpr_engine_vfilter
     end
   end
 
-  // ---- stage 1: four pair sums per sample ----------------------------------
+  // ---- stage 1: filter sum per sample in carry-save form -------------------
 
   // rows[l][m] lies m rows above the current one, so tap k takes rows[l][7-k].
 
-  logic [4*23-1:0] fir_pairs [2][N];
+  logic [22:0] fir_sum [2][N];
+  logic [22:0] fir_carry [2][N];
 
   for (genvar l = 0; l < 2; l++) begin : g_fir_list
     for (genvar c = 0; c < N; c++) begin : g_column
@@ -110,8 +115,9 @@ module bpr_engine_vfilter
         .WIDTH        (23)
       ) u_fir (
         .samples (taps_in),
-        .digits  (coef[l]),
-        .partial (fir_pairs[l][c])
+        .digits  (coef[l][c]),
+        .sum     (fir_sum[l][c]),
+        .carry   (fir_carry[l][c])
       );
     end
   end
@@ -120,7 +126,8 @@ module bpr_engine_vfilter
   logic                s1_first;
   logic [3:0]          s1_prow;
   logic [SEG_BITS-1:0] s1_seg;
-  logic [4*23-1:0]     s1_pairs [2][N];
+  logic [22:0]         s1_sum [2][N];
+  logic [22:0]         s1_carry [2][N];
   logic [3:0]          h_prow;
 
   assign h_prow = 4'(h_row - 5'd7);
@@ -135,10 +142,11 @@ module bpr_engine_vfilter
     end
     s1_prow  <= h_prow;
     s1_seg   <= h_seg;
-    s1_pairs <= fir_pairs;
+    s1_sum   <= fir_sum;
+    s1_carry <= fir_carry;
   end
 
-  // ---- stage 2: sum of the pairs -------------------------------------------
+  // ---- stage 2: carry-propagate sum ----------------------------------------
 
   // The vertical sum of each list is exact in 23 bits.
 
@@ -152,8 +160,7 @@ module bpr_engine_vfilter
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       for (int c = 0; c < N; c++) begin
-        sum_next[l][c] = s1_pairs[l][c][0 +: 23] + s1_pairs[l][c][23 +: 23]
-                       + s1_pairs[l][c][46 +: 23] + s1_pairs[l][c][69 +: 23];
+        sum_next[l][c] = s1_sum[l][c] + s1_carry[l][c];
       end
     end
   end
