@@ -125,15 +125,15 @@ module bpr_engine_costbuf
   // ---- assertions ----------------------------------------------------------
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    $past(rst_n) && request |-> !pending && !reading && !read_done)
+    rst_n && $past(rst_n) && request |-> !pending && !reading && !read_done)
     else $error("cost request before the last one was sent");
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    $past(rst_n) && word_valid |-> word[63:60] == write_addr[3:0])
+    rst_n && $past(rst_n) && word_valid |-> word[63:60] == write_addr[3:0])
     else $error("cost word out of order");
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    $past(rst_n) && take |-> room)
+    rst_n && $past(rst_n) && take |-> room)
     else $error("candidate taken without room in the cost buffer");
 
 endmodule

@@ -154,11 +154,11 @@ module bpr_engine_source
   end
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    $past(rst_n) && fetch |-> !pend || taken)
+    rst_n && $past(rst_n) && fetch |-> !pend || taken)
     else $error("source row fetch while the previous one waits");
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    $past(rst_n) && taken_q |-> !next_full || row_start)
+    rst_n && $past(rst_n) && taken_q |-> !next_full || row_start)
     else $error("source row fetched before the one ahead of it was used");
 
 endmodule
