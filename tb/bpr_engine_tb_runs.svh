@@ -236,7 +236,22 @@
       queue_candidate(second);
     end
     wait_drained(4000);
-    $display("read_behind_fill: 18 candidates reading behind their fill, 12 over a stale generation, 4 with list 1 words apart");
+
+    // Rows that come at the walk's own pace, one row every SEGMENTS cycles,
+    // keep fill writes landing on the reads up to the last one, so that fill
+    // writes hold the last read of a candidate or the read before it.
+    for (int b = 0; b < 2; b++) begin
+      new_block(b, b, DATA_SMOOTH, DATA_SMOOTH, SOURCE_MATCH, blk);
+      new_candidate(blk, first);
+      set_area(first, 9 - 6 * b, 2 + 5 * b, 3 + 6 * b, 8 - 5 * b);
+      cand_behind[first]    = 1'b1;
+      block_fill_delay[blk] = 1;
+      queue_fill(blk, (SEGMENTS > 4) ? SEGMENTS / 2 : 2, cand_row[first][0], cand_row[first][1]);
+      queue_source(blk, 2);
+      queue_candidate(first);
+      wait_drained(4000);
+    end
+    $display("read_behind_fill: 20 candidates reading behind their fill, 12 over a stale generation, 4 with list 1 words apart, 2 with fill writes up to the last read");
   endtask
 
   // ---- extremes -------------------------------------------------------------
@@ -422,6 +437,8 @@
     int after;
     int start;
     int buffer;
+    int lagging;
+    int rows [2];
     offsets = '{-30, -3, 0, 1, 2, 9, 40, 45, 46, 47, 48, 49, 63, 65, 79, 81,
                 READS - 6, READS - 1, READS, READS + 2, READS + 5, READS + 9, READS + 14, READS + 24};
     lengths = '{2, 1, 1, 1, 3, 5, 1, 1, 1, 1, 1, 1, 1, 2, 1, 1, 1, 1, 4, 2, 1, 1, 1, 1};
@@ -460,7 +477,15 @@
       junk_in_reset         = 1'b0;
       if (i % 2 == 1)
         wait_cycles(12);
-      queue_fill(blk, 2, cand_row[after][0], cand_row[after][1]);
+
+      // In two blocks of three, one list's fill starts below the area and
+      // reaches the area's rows 18 words late. A read that went ahead on that
+      // list would take the dropped block's words, which rst_n invalidates.
+      rows    = '{cand_row[after][0], cand_row[after][1]};
+      lagging = (i % 3 == 2) ? -1 : (i / 2) % 2;
+      if (lagging >= 0)
+        rows[lagging] = (rows[lagging] + area_rows) % window_rows;
+      queue_fill(blk, 2, rows[0], rows[1]);
       queue_source(blk, 2);
       queue_candidate(after);
       if (i % 2 == 0) begin
@@ -470,5 +495,5 @@
       end
       wait_drained(3000);
     end
-    $display("reset_mid: rst_n at 24 points of a candidate for 1 to 5 cycles, new work in the first cycle after reset");
+    $display("reset_mid: rst_n at 24 points of a candidate for 1 to 5 cycles, new work in the first cycle after reset, 16 with one list's fill behind");
   endtask
