@@ -199,7 +199,7 @@ module bpr_top
   logic [1:0]                  buffer_in_use;
   logic [$clog2(SKID_DEPTH):0] skid_count;
   logic                        dispatch_pending;
-  logic [5:0]                  queue_count;
+  logic [31:0]                 queue_occupied;
 
   bpr_top_cand #(
     .SKID_DEPTH (SKID_DEPTH)
@@ -216,7 +216,7 @@ module bpr_top
     .buffer_in_use    (buffer_in_use),
     .skid_count       (skid_count),
     .dispatch_pending (dispatch_pending),
-    .queue_count      (queue_count),
+    .queue_occupied   (queue_occupied),
     .active_bank      (active_bank),
     .accepted_valid   (accepted_valid),
     .accepted_data    (accepted_data),
@@ -268,22 +268,22 @@ module bpr_top
 
   // ---- block fill ----------------------------------------------------------
 
-  logic [1:0][7:0]                  origin_column;
-  logic [1:0][7:0]                  origin_row;
-  logic                             origin_evaluated;
-  logic [1:0][3:0]                  origin_area_column;
-  logic [1:0][3:0]                  origin_area_row;
-  logic                             dispatched;
-  logic [1:0]                       dispatched_block;
-  logic [1:0]                       fill_window_valid;
-  logic [1:0]                       fill_window_buf;
-  logic [1:0]                       fill_window_gen;
-  logic [1:0][WINDOW_ADDR_BITS-1:0] fill_window_addr;
-  logic [1:0][WINDOW_WORD_BITS-1:0] fill_window_data;
-  logic                             fill_source_valid;
-  logic [1:0]                       fill_source_slot;
-  logic [3:0]                       fill_source_row;
-  logic [SOURCE_ROW_BITS-1:0]       fill_source_data;
+  logic [1:0][7:0]                       origin_column;
+  logic [1:0][7:0]                       origin_row;
+  logic                                  origin_evaluated;
+  logic [1:0][3:0]                       origin_area_column;
+  logic [1:0][3:0]                       origin_area_row;
+  logic                                  dispatched;
+  logic [1:0]                            dispatched_block;
+  logic [3:0][1:0]                       fill_window_valid;
+  logic [3:0][1:0]                       fill_window_buf;
+  logic [3:0][1:0]                       fill_window_gen;
+  logic [3:0][1:0][WINDOW_ADDR_BITS-1:0] fill_window_addr;
+  logic [1:0][WINDOW_WORD_BITS-1:0]      fill_window_data;
+  logic                                  fill_source_valid;
+  logic [1:0]                            fill_source_slot;
+  logic [3:0]                            fill_source_row;
+  logic [SOURCE_ROW_BITS-1:0]            fill_source_data;
 
   bpr_top_fill u_fill (
     .clk                (clk),
@@ -396,15 +396,15 @@ module bpr_top
     .WIDTH (ENTRY_BITS),
     .DEPTH (32)
   ) u_queue (
-    .clk   (clk),
-    .rst_n (core_rst_n),
-    .push  (queue_push),
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .push       (queue_push),
     .push_data  ({push_bank, push_mv_rate, push_engine, push_evaluated,
                   push_last, push_first, push_context, push_tag}),
     .pop        (entry_pop),
     .head_valid (entry_valid),
     .head_data  (entry),
-    .count      (queue_count)
+    .occupied   (queue_occupied)
   );
 
   // ---- collector -----------------------------------------------------------
@@ -446,15 +446,15 @@ module bpr_top
     .scan_en        (scan_en),
     .scan_in        (scan_in[7:0]),
     .scan_out       (scan_out[7:0]),
-    .fill_l0_valid  (fill_window_valid[0]),
-    .fill_l0_buf    (fill_window_buf[0]),
-    .fill_l0_gen    (fill_window_gen[0]),
-    .fill_l0_addr   (fill_window_addr[0]),
+    .fill_l0_valid  (fill_window_valid[0][0]),
+    .fill_l0_buf    (fill_window_buf[0][0]),
+    .fill_l0_gen    (fill_window_gen[0][0]),
+    .fill_l0_addr   (fill_window_addr[0][0]),
     .fill_l0_data   (fill_window_data[0]),
-    .fill_l1_valid  (fill_window_valid[1]),
-    .fill_l1_buf    (fill_window_buf[1]),
-    .fill_l1_gen    (fill_window_gen[1]),
-    .fill_l1_addr   (fill_window_addr[1]),
+    .fill_l1_valid  (fill_window_valid[0][1]),
+    .fill_l1_buf    (fill_window_buf[0][1]),
+    .fill_l1_gen    (fill_window_gen[0][1]),
+    .fill_l1_addr   (fill_window_addr[0][1]),
     .fill_l1_data   (fill_window_data[1]),
     .fill_src_valid (fill_source_valid),
     .fill_src_slot  (fill_source_slot),
@@ -478,15 +478,15 @@ module bpr_top
     .scan_en        (scan_en),
     .scan_in        (scan_in[15:8]),
     .scan_out       (scan_out[15:8]),
-    .fill_l0_valid  (fill_window_valid[0]),
-    .fill_l0_buf    (fill_window_buf[0]),
-    .fill_l0_gen    (fill_window_gen[0]),
-    .fill_l0_addr   (fill_window_addr[0]),
+    .fill_l0_valid  (fill_window_valid[1][0]),
+    .fill_l0_buf    (fill_window_buf[1][0]),
+    .fill_l0_gen    (fill_window_gen[1][0]),
+    .fill_l0_addr   (fill_window_addr[1][0]),
     .fill_l0_data   (fill_window_data[0]),
-    .fill_l1_valid  (fill_window_valid[1]),
-    .fill_l1_buf    (fill_window_buf[1]),
-    .fill_l1_gen    (fill_window_gen[1]),
-    .fill_l1_addr   (fill_window_addr[1]),
+    .fill_l1_valid  (fill_window_valid[1][1]),
+    .fill_l1_buf    (fill_window_buf[1][1]),
+    .fill_l1_gen    (fill_window_gen[1][1]),
+    .fill_l1_addr   (fill_window_addr[1][1]),
     .fill_l1_data   (fill_window_data[1]),
     .fill_src_valid (fill_source_valid),
     .fill_src_slot  (fill_source_slot),
@@ -510,15 +510,15 @@ module bpr_top
     .scan_en        (scan_en),
     .scan_in        (scan_in[23:16]),
     .scan_out       (scan_out[23:16]),
-    .fill_l0_valid  (fill_window_valid[0]),
-    .fill_l0_buf    (fill_window_buf[0]),
-    .fill_l0_gen    (fill_window_gen[0]),
-    .fill_l0_addr   (fill_window_addr[0]),
+    .fill_l0_valid  (fill_window_valid[2][0]),
+    .fill_l0_buf    (fill_window_buf[2][0]),
+    .fill_l0_gen    (fill_window_gen[2][0]),
+    .fill_l0_addr   (fill_window_addr[2][0]),
     .fill_l0_data   (fill_window_data[0]),
-    .fill_l1_valid  (fill_window_valid[1]),
-    .fill_l1_buf    (fill_window_buf[1]),
-    .fill_l1_gen    (fill_window_gen[1]),
-    .fill_l1_addr   (fill_window_addr[1]),
+    .fill_l1_valid  (fill_window_valid[2][1]),
+    .fill_l1_buf    (fill_window_buf[2][1]),
+    .fill_l1_gen    (fill_window_gen[2][1]),
+    .fill_l1_addr   (fill_window_addr[2][1]),
     .fill_l1_data   (fill_window_data[1]),
     .fill_src_valid (fill_source_valid),
     .fill_src_slot  (fill_source_slot),
@@ -542,15 +542,15 @@ module bpr_top
     .scan_en        (scan_en),
     .scan_in        (scan_in[31:24]),
     .scan_out       (scan_out[31:24]),
-    .fill_l0_valid  (fill_window_valid[0]),
-    .fill_l0_buf    (fill_window_buf[0]),
-    .fill_l0_gen    (fill_window_gen[0]),
-    .fill_l0_addr   (fill_window_addr[0]),
+    .fill_l0_valid  (fill_window_valid[3][0]),
+    .fill_l0_buf    (fill_window_buf[3][0]),
+    .fill_l0_gen    (fill_window_gen[3][0]),
+    .fill_l0_addr   (fill_window_addr[3][0]),
     .fill_l0_data   (fill_window_data[0]),
-    .fill_l1_valid  (fill_window_valid[1]),
-    .fill_l1_buf    (fill_window_buf[1]),
-    .fill_l1_gen    (fill_window_gen[1]),
-    .fill_l1_addr   (fill_window_addr[1]),
+    .fill_l1_valid  (fill_window_valid[3][1]),
+    .fill_l1_buf    (fill_window_buf[3][1]),
+    .fill_l1_gen    (fill_window_gen[3][1]),
+    .fill_l1_addr   (fill_window_addr[3][1]),
     .fill_l1_data   (fill_window_data[1]),
     .fill_src_valid (fill_source_valid),
     .fill_src_slot  (fill_source_slot),
@@ -598,7 +598,7 @@ module bpr_top
 
   a_engine_out_reset: assert property (@(posedge clk)
     ((engine_desc_valid != 4'd0) || (engine_cost_ready != 4'd0)
-     || (fill_window_valid != 2'd0) || fill_source_valid) |-> core_rst_n)
+     || (fill_window_valid != '0) || fill_source_valid) |-> core_rst_n)
     else $error("engine handshake driven while the core is in reset");
 
   a_engine_in_reset: assert property (@(posedge clk) !core_rst_n |=>
@@ -609,13 +609,16 @@ module bpr_top
   // ---- assertions: acceptance to first window read -------------------------
 
   // A first candidate is accepted at cycle 0. Its block's first fill words
-  // leave the top at cycle 3, from the first candidate's area row in both
-  // lists, even word first.
-  for (genvar l = 0; l < 2; l++) begin : g_trip_fill
-    a_trip_fill: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
-      ($past(block_start, 3) && $past(core_port_rst_n))
-      |-> (fill_window_valid[l] && fill_window_addr[l] == {$past(u_fill.origin_window_row[l], 3), 1'b0}))
-      else $error("first fill word of list %0d late or out of order", l);
+  // leave the top at cycle 3 for every engine, from the first candidate's
+  // area row in both lists, even word first.
+  for (genvar e = 0; e < 4; e++) begin : g_trip_fill
+    for (genvar l = 0; l < 2; l++) begin : g_list
+      a_trip_fill: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+        ($past(block_start, 3) && $past(core_port_rst_n))
+        |-> (fill_window_valid[e][l]
+             && fill_window_addr[e][l] == {$past(u_fill.origin_window_row[l], 3), 1'b0}))
+        else $error("first fill word of list %0d for engine %0d late or out of order", l, e);
+    end
   end
 
   // A candidate with nothing ahead of it and an idle engine leaves the top at

@@ -25,7 +25,7 @@ module bpr_top_cand
   input  logic [1:0]           buffer_in_use,
   input  logic [SW:0]          skid_count,
   input  logic                 dispatch_pending,
-  input  logic [5:0]           queue_count,
+  input  logic [31:0]          queue_occupied,
   input  logic                 active_bank,
 
   // ---- newest accepted candidate -------------------------------------------
@@ -42,30 +42,41 @@ module bpr_top_cand
   // ---- input register ------------------------------------------------------
 
   logic       accept;
-  logic       accept_first;
-  logic       accept_last;
-  logic       accept_end;
   logic       in_valid;
+  logic       in_first;
+  logic       in_last;
+  logic       in_end;
   logic [1:0] block;
+  logic [1:0] last_block;
 
-  assign accept       = cand_valid & cand_ready;
-  assign accept_first = accept & cand_data[CAND_FIRST];
-  assign accept_last  = accept & cand_data[CAND_LAST];
-  assign accept_end   = accept & cand_data[CAND_END];
+  assign accept = cand_valid & cand_ready;
 
-  // The block number counts at the port, so that a candidate's block is known
-  // in the cycle after its acceptance. Reset leaves it at 3, and the first
-  // block after reset is block 0.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
-      block    <= 2'd3;
     end else begin
       in_valid <= accept;
-      block    <= block + {1'b0, accept_first};
     end
     accepted_data <= cand_data;
     accepted_bank <= active_bank;
+  end
+
+  assign in_first = in_valid & accepted_data[CAND_FIRST];
+  assign in_last  = in_valid & accepted_data[CAND_LAST];
+  assign in_end   = in_valid & accepted_data[CAND_END];
+
+  // The block number counts behind the input register, so that a
+  // candidate's block is known in the cycle after its acceptance and no
+  // port reaches the counter. Reset leaves it at 3, and the first block
+  // after reset is block 0.
+  assign block = last_block + {1'b0, in_first};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_block <= 2'd3;
+    end else begin
+      last_block <= block;
+    end
   end
 
   assign accepted_valid = in_valid;
@@ -73,9 +84,19 @@ module bpr_top_cand
 
   // ---- pacing --------------------------------------------------------------
 
+  // Each wait starts with the flag of the candidate in the input register
+  // and is held in a register from the next cycle on.
+
   logic wait_fill;
   logic wait_buffer;
   logic wait_ctu;
+  logic wait_fill_held;
+  logic wait_buffer_held;
+  logic wait_ctu_held;
+
+  assign wait_fill   = wait_fill_held | in_first;
+  assign wait_buffer = wait_buffer_held | in_last;
+  assign wait_ctu    = wait_ctu_held | in_end;
 
   // The CTU's windows and region are released once its end candidate is in
   // and the fill of that block is over.
@@ -83,13 +104,13 @@ module bpr_top_cand
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wait_fill   <= 1'b0;
-      wait_buffer <= 1'b0;
-      wait_ctu    <= 1'b0;
+      wait_fill_held   <= 1'b0;
+      wait_buffer_held <= 1'b0;
+      wait_ctu_held    <= 1'b0;
     end else begin
-      wait_fill   <= accept_first | (wait_fill & ~fill_done);
-      wait_buffer <= accept_last | (wait_buffer & buffer_in_use[~block[0]]);
-      wait_ctu    <= accept_end | (wait_ctu & ~ctu_release);
+      wait_fill_held   <= wait_fill & ~fill_done;
+      wait_buffer_held <= wait_buffer & buffer_in_use[~block[0]];
+      wait_ctu_held    <= wait_ctu & ~ctu_release;
     end
   end
 
@@ -103,18 +124,29 @@ module bpr_top_cand
   // SKID_DEPTH candidates that wait for dispatch. The queue test counts every
   // candidate that is ahead of the collector queue, and leaves room for the
   // one that may be taken in this cycle and the one the register may still
-  // let in.
+  // let in. The queue's occupancy comes as a thermometer, so the test reads
+  // the bit for the room left after the candidates ahead.
 
-  logic [SW:0] pending;
-  logic        pending_full;
-  logic        queue_room;
-  logic        ready_state;
+  logic [SW:0]   pending;
+  logic [SW+1:0] ahead;
+  logic          pending_full;
+  logic          queue_room;
+  logic          ready_state;
 
   assign pending      = skid_count + (SW+1)'(in_valid);
   assign pending_full = pending == (SW+1)'(SKID_DEPTH - 1);
-  assign queue_room   = (7'(queue_count) + 7'(pending) + 7'(dispatch_pending)) <= 7'(QUEUE_DEPTH - 2);
+  assign ahead        = (SW+2)'(pending) + (SW+2)'(dispatch_pending);
   assign ready_state  = config_ready & ctu_ready & ~wait_fill & ~wait_buffer & ~wait_ctu
                       & queue_room & (pending < (SW+1)'(SKID_DEPTH));
+
+  always_comb begin
+    queue_room = 1'b0;
+    for (int i = 0; i <= SKID_DEPTH + 1; i++) begin
+      if (ahead == (SW+2)'(i)) begin
+        queue_room = ~queue_occupied[QUEUE_DEPTH - 2 - i];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
@@ -129,7 +161,7 @@ module bpr_top_cand
   // ---- assertions ----------------------------------------------------------
 
   a_fill_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    accept_first |-> ~wait_fill)
+    (accept & cand_data[CAND_FIRST]) |-> ~wait_fill)
     else $error("first candidate accepted while a block fill runs");
 
   a_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)

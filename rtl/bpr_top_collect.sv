@@ -94,33 +94,51 @@ module bpr_top_collect
   logic              result_free;
   logic              pop_evaluated;
   logic              pop_skipped;
+  logic              add_last;
 
   assign copy          = sum_full & ~finish_busy;
-  assign pipeline_idle = ~receive_busy & ~sum_full & ~finish_busy & ~skip_valid & ~emit_pending;
+  assign pipeline_idle = ~receive_busy & ~add_last & ~sum_full & ~finish_busy & ~skip_valid & ~emit_pending;
   assign result_free   = ~entry_last | ~result_reserved;
-  assign pop_evaluated = entry_valid & entry_evaluated & ~receive_busy & (~sum_full | copy) & result_free;
+  assign pop_evaluated = entry_valid & entry_evaluated & ~receive_busy & ((~add_last & ~sum_full) | copy)
+                       & result_free;
   assign pop_skipped   = entry_valid & ~entry_evaluated & pipeline_idle & result_free;
   assign entry_pop     = pop_evaluated | pop_skipped;
 
   // ---- cost requests and words ---------------------------------------------
 
   // A request goes out only when the previous candidate's 16 words are in.
-  // The word of the engine asked is registered once more before it is added.
+  // The word of the engine asked is registered once more, and then again
+  // next to the adders, with its 8x8 quadrant as one enable per quadrant and
+  // a flag for the quadrant's first word. The request loop closes on the
+  // first of these registers.
 
-  logic                      word_valid;
-  logic [COST_WORD_BITS-1:0] word;
-  logic                      word_last;
+  logic                         arriving_valid;
+  logic [COST_WORD_BITS-1:0]    arriving;
+  logic                         word_valid;
+  logic [COST_WORD_BITS-1:0]    word;
+  logic                         word_last;
+  logic [3:0]                   add_quadrant;
+  logic                         add_start;
+  logic [WEIGHTS*COST_BITS-1:0] add_costs;
+
+  assign arriving_valid = receive_busy & cost_valid_q[receive_engine];
+  assign arriving       = cost_data_q[receive_engine];
+  assign word_last      = word_valid & (word_count == 4'd15);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      word_valid <= 1'b0;
+      word_valid   <= 1'b0;
+      add_quadrant <= 4'd0;
+      add_last     <= 1'b0;
     end else begin
-      word_valid <= receive_busy & cost_valid_q[receive_engine];
+      word_valid   <= arriving_valid;
+      add_quadrant <= word_valid ? 4'd1 << {word[63], word[61]} : 4'd0;
+      add_last     <= word_last;
     end
-    word <= cost_data_q[receive_engine];
+    word      <= arriving;
+    add_start <= ~word[62] & ~word[60];
+    add_costs <= word[WEIGHTS*COST_BITS-1:0];
   end
-
-  assign word_last = word_valid & (word_count == 4'd15);
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 4; e++) begin
@@ -142,7 +160,7 @@ module bpr_top_collect
       end else if (word_last) begin
         receive_busy <= 1'b0;
       end
-      if (word_last) begin
+      if (add_last) begin
         sum_full <= 1'b1;
       end else if (copy) begin
         sum_full <= 1'b0;
@@ -156,7 +174,7 @@ module bpr_top_collect
     end else if (word_valid) begin
       word_count <= word_count + 4'd1;
     end
-    if (word_last) begin
+    if (add_last) begin
       sum_info <= receive_info;
     end
   end
@@ -164,62 +182,65 @@ module bpr_top_collect
   // ---- 8x8 sums ------------------------------------------------------------
 
   // Words come in block order, so the first word of each 8x8 quadrant (4x4
-  // blocks 0, 2, 8 and 10) loads the sum and the other three add to it.
+  // blocks 0, 2, 8 and 10) loads the sum and the other three add to it. Each
+  // quadrant has adders of its own.
 
   logic [3:0][WEIGHTS-1:0][13:0] sum8;
-  logic [1:0]                    quadrant;
-  logic                          quadrant_start;
-
-  assign quadrant       = {word[63], word[61]};
-  assign quadrant_start = ~word[62] & ~word[60];
 
   always_ff @(posedge clk) begin
-    if (word_valid) begin
-      for (int j = 0; j < WEIGHTS; j++) begin
-        sum8[quadrant][j] <= (quadrant_start ? 14'd0 : sum8[quadrant][j])
-                           + {2'd0, word[COST_BITS*j +: COST_BITS]};
+    for (int q = 0; q < 4; q++) begin
+      if (add_quadrant[q]) begin
+        for (int j = 0; j < WEIGHTS; j++) begin
+          sum8[q][j] <= add_start ? {2'd0, add_costs[COST_BITS*j +: COST_BITS]}
+                                  : sum8[q][j] + {2'd0, add_costs[COST_BITS*j +: COST_BITS]};
+        end
       end
     end
   end
 
   // ---- totals, one weight per cycle ----------------------------------------
 
-  logic [3:0][WEIGHTS-1:0][13:0] finish_sum8;
-  logic                          issuing;
-  logic [2:0]                    issue_weight;
-  logic                          s1_valid;
-  logic                          s1_final;
-  logic [2:0]                    s1_weight;
-  logic [14:0]                   s1_top;
-  logic [14:0]                   s1_bottom;
-  logic [15:0]                   s1_rate;
-  logic                          s2_valid;
-  logic                          s2_final;
-  logic [2:0]                    s2_weight;
-  logic [14:0]                   s2_top;
-  logic [14:0]                   s2_bottom;
-  logic [16:0]                   s2_total;
-  logic                          resolve_evaluated;
-  logic [2:0]                    min_weight;
-  logic [14:0]                   min_top;
-  logic [14:0]                   min_bottom;
-  logic [16:0]                   min_total;
-  logic [RATE_BITS-1:0]          issue_rate;
-  logic [3:0][13:0]              issue_sum8;
-  logic [3:0][13:0]              min_sum8;
+  logic [3:0][WEIGHTS-1:0][13:0]     finish_sum8;
+  logic [WEIGHTS-1:0][RATE_BITS-1:0] finish_rate;
+  logic                              issuing;
+  logic [2:0]                        issue_weight;
+  logic                              s1_valid;
+  logic                              s1_final;
+  logic [2:0]                        s1_weight;
+  logic [14:0]                       s1_top;
+  logic [14:0]                       s1_bottom;
+  logic [15:0]                       s1_rate;
+  logic                              s2_valid;
+  logic                              s2_final;
+  logic [2:0]                        s2_weight;
+  logic [14:0]                       s2_top;
+  logic [14:0]                       s2_bottom;
+  logic [16:0]                       s2_total;
+  logic                              resolve_evaluated;
+  logic [2:0]                        min_weight;
+  logic [14:0]                       min_top;
+  logic [14:0]                       min_bottom;
+  logic [16:0]                       min_total;
+  logic                              min_beats_best;
+  logic [RATE_BITS-1:0]              issue_rate;
+  logic [3:0][13:0]                  issue_sum8;
+  logic [3:0][13:0]                  min_sum8;
+  logic [16:0]                       best_total;
 
-  // Weight selects, with no index past weight 4
+  // The finishing registers turn by one weight per issue, so the weight
+  // being issued always sits at index 0. After the fifth issue they are back
+  // in weight order for the result.
   always_comb begin
-    issue_rate = '0;
-    issue_sum8 = '0;
-    min_sum8   = '0;
+    issue_rate = finish_rate[0];
+    for (int q = 0; q < 4; q++) begin
+      issue_sum8[q] = finish_sum8[q][0];
+    end
+  end
+
+  // Weight select for the result, with no index past weight 4
+  always_comb begin
+    min_sum8 = '0;
     for (int j = 0; j < WEIGHTS; j++) begin
-      if (issue_weight == 3'(j)) begin
-        issue_rate = bank_rates[finish_info[I_BANK]][RATE_BITS*j +: RATE_BITS];
-        for (int q = 0; q < 4; q++) begin
-          issue_sum8[q] = finish_sum8[q][j];
-        end
-      end
       if (min_weight == 3'(j)) begin
         for (int q = 0; q < 4; q++) begin
           min_sum8[q] = finish_sum8[q][j];
@@ -251,11 +272,20 @@ module bpr_top_collect
       resolve_evaluated <= s2_valid & s2_final;
     end
 
+    // The rates of the block's bank are taken along, so the totals never
+    // reach back to the configuration banks.
     if (copy) begin
       finish_sum8  <= sum8;
+      finish_rate  <= bank_rates[sum_info[I_BANK]];
       finish_info  <= sum_info;
       issue_weight <= 3'd0;
     end else if (issuing) begin
+      for (int j = 0; j < WEIGHTS; j++) begin
+        for (int q = 0; q < 4; q++) begin
+          finish_sum8[q][j] <= finish_sum8[q][(j + 1) % WEIGHTS];
+        end
+        finish_rate[j] <= finish_rate[(j + 1) % WEIGHTS];
+      end
       issue_weight <= issue_weight + 3'd1;
     end
 
@@ -277,12 +307,15 @@ module bpr_top_collect
       s2_final  <= s1_final;
     end
 
-    // Least total, the lower weight winning a tie
+    // Least total, the lower weight winning a tie. The comparison with the
+    // block's best is made here too, since no other candidate resolves while
+    // this one is in the finishing registers.
     if (s2_valid && (s2_weight == 3'd0 || s2_total < min_total)) begin
-      min_total  <= s2_total;
-      min_weight <= s2_weight;
-      min_top    <= s2_top;
-      min_bottom <= s2_bottom;
+      min_total      <= s2_total;
+      min_weight     <= s2_weight;
+      min_top        <= s2_top;
+      min_bottom     <= s2_bottom;
+      min_beats_best <= s2_total < best_total;
     end
   end
 
@@ -297,7 +330,6 @@ module bpr_top_collect
   logic [7:0]        best_tag;
   logic [7:0]        best_context;
   logic [2:0]        best_weight;
-  logic [16:0]       best_total;
   logic [14:0]       best_top;
   logic [14:0]       best_bottom;
   logic [3:0][13:0]  best_sum8;
@@ -313,7 +345,7 @@ module bpr_top_collect
   assign resolve_info = resolve_evaluated ? finish_info : skip_info;
   assign base_valid   = ~resolve_info[I_FIRST] & best_valid;
   assign base_skipped = resolve_info[I_FIRST] ? 5'd0 : skip_count;
-  assign better       = resolve_evaluated & (~base_valid | (min_total < best_total));
+  assign better       = resolve_evaluated & (~base_valid | min_beats_best);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

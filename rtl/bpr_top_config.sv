@@ -84,15 +84,16 @@ module bpr_top_config
   //
   // A commit is copied into the idle bank in the cycle after the request is
   // seen, once no block in flight uses that bank, and that bank becomes the
-  // active one. A block whose first candidate was accepted in this cycle
-  // still counts for the bank it was stamped with.
+  // active one. A block whose first candidate is in the input register is
+  // not counted yet, but it was stamped with the active bank: a stamp of the
+  // idle bank needs a bank change at this edge, whose acknowledge holds off
+  // the next commit for far longer.
 
   logic fetch_waiting;
   logic idle_bank_free;
   logic commit_now;
 
-  assign idle_bank_free = (blocks[~active_bank] == 6'd0)
-                        & ~(block_start & (block_start_bank == ~active_bank));
+  assign idle_bank_free = blocks[~active_bank] == 6'd0;
   assign commit_now = config_ready & commit_request & ~commit_acknowledge & idle_bank_free;
 
   always_ff @(posedge clk) begin
@@ -128,19 +129,31 @@ module bpr_top_config
 
   // ---- status counters and snapshots ---------------------------------------
 
+  // The events are registered where the counters stand, since they come
+  // from far across the top and the snapshots are old anyway.
+
+  logic        accepted_event;
+  logic        result_event;
+  logic        skipped_event;
   logic [15:0] accepted_count;
   logic [15:0] result_count;
   logic [15:0] skipped_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      accepted_event <= 1'b0;
+      result_event   <= 1'b0;
+      skipped_event  <= 1'b0;
       accepted_count <= 16'd0;
       result_count   <= 16'd0;
       skipped_count  <= 16'd0;
     end else begin
-      accepted_count <= accepted_count + {15'd0, accepted};
-      result_count   <= result_count + {15'd0, result_taken};
-      skipped_count  <= skipped_count + {15'd0, skipped};
+      accepted_event <= accepted;
+      result_event   <= result_taken;
+      skipped_event  <= skipped;
+      accepted_count <= accepted_count + {15'd0, accepted_event};
+      result_count   <= result_count + {15'd0, result_event};
+      skipped_count  <= skipped_count + {15'd0, skipped_event};
     end
   end
 
@@ -164,6 +177,10 @@ module bpr_top_config
   a_bank_in_use: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     commit_now |-> (blocks[~active_bank] == 6'd0))
     else $error("commit copied into a bank that blocks still use");
+
+  a_stamp_active: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    commit_now |-> ~(block_start & (block_start_bank == ~active_bank)))
+    else $error("commit copied into the bank of a block just started");
 
   a_block_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     block_end |-> (blocks[block_end_bank] != 6'd0))

@@ -86,24 +86,36 @@ module bpr_top_dispatch
 
   assign engines_busy = busy_q;
 
-  // ---- block origins -------------------------------------------------------
+  // ---- block window bounds -------------------------------------------------
 
-  // One set per window buffer, written in the cycle after a first candidate
-  // is accepted. A block's set is rewritten two blocks later, by which time
-  // all its candidates have been dispatched.
+  // The candidate in the input register always belongs to the newest block,
+  // so one set of bounds, written in the cycle after that block's first
+  // candidate is accepted, serves the check. A candidate lies in its block's
+  // windows when, for both lists, each integer vector part lies between the
+  // bounds, that is when origin + vector lies in 0 to 9.
 
-  logic                 in_first;
-  logic [1:0][1:0][7:0] block_column;
-  logic [1:0][1:0][7:0] block_row;
-  logic [1:0]           block_bank;
+  logic             in_first;
+  logic [1:0][10:0] column_low;
+  logic [1:0][10:0] column_high;
+  logic [1:0][10:0] row_low;
+  logic [1:0][10:0] row_high;
+  logic [1:0][3:0]  column_offset;
+  logic [1:0][3:0]  row_offset;
+  logic             block_bank;
 
   assign in_first = in_data[CAND_FIRST];
 
   always_ff @(posedge clk) begin
     if (in_valid && in_first) begin
-      block_column[in_block[0]] <= origin_column;
-      block_row[in_block[0]]    <= origin_row;
-      block_bank[in_block[0]]   <= in_bank;
+      for (int l = 0; l < 2; l++) begin
+        column_low[l]    <= 11'd0 - {{3{origin_column[l][7]}}, origin_column[l]};
+        column_high[l]   <= 11'd9 - {{3{origin_column[l][7]}}, origin_column[l]};
+        row_low[l]       <= 11'd0 - {{3{origin_row[l][7]}}, origin_row[l]};
+        row_high[l]      <= 11'd9 - {{3{origin_row[l][7]}}, origin_row[l]};
+        column_offset[l] <= origin_column[l][3:0];
+        row_offset[l]    <= origin_row[l][3:0];
+      end
+      block_bank <= in_bank;
     end
   end
 
@@ -111,20 +123,20 @@ module bpr_top_dispatch
 
   // The check runs once per candidate, in the cycle after acceptance, and its
   // result travels with the candidate. A first candidate takes it from the
-  // origin logic, since its block's origin is written at the same edge.
+  // origin logic, since its block's bounds are written at the same edge.
 
-  localparam int E_TAG      = 0;
-  localparam int E_CONTEXT  = 8;
-  localparam int E_FIRST    = 16;
-  localparam int E_LAST     = 17;
-  localparam int E_FILTER   = 18;
-  localparam int E_MV_RATE  = 20;
-  localparam int E_PHASES   = 35;
-  localparam int E_AREAS    = 51;
-  localparam int E_EVALUATED     = 67;
-  localparam int E_BLOCK    = 68;
-  localparam int E_BANK     = 70;
-  localparam int ENTRY_BITS = 71;
+  localparam int E_TAG       = 0;
+  localparam int E_CONTEXT   = 8;
+  localparam int E_FIRST     = 16;
+  localparam int E_LAST      = 17;
+  localparam int E_FILTER    = 18;
+  localparam int E_MV_RATE   = 20;
+  localparam int E_PHASES    = 35;
+  localparam int E_AREAS     = 51;
+  localparam int E_EVALUATED = 67;
+  localparam int E_BLOCK     = 68;
+  localparam int E_BANK      = 70;
+  localparam int ENTRY_BITS  = 71;
 
   logic [1:0][3:0]       in_area_column;
   logic [1:0][3:0]       in_area_row;
@@ -135,21 +147,18 @@ module bpr_top_dispatch
     logic in_window;
     in_window = 1'b1;
     for (int l = 0; l < 2; l++) begin
-      logic [9:0]  integer_x;
-      logic [9:0]  integer_y;
-      logic [7:0]  origin_x;
-      logic [7:0]  origin_y;
-      logic [10:0] area_x;
-      logic [10:0] area_y;
-      integer_x  = in_data[(l == 0 ? CAND_L0_MVX : CAND_L1_MVX) + 4 +: MV_BITS - 4];
-      integer_y  = in_data[(l == 0 ? CAND_L0_MVY : CAND_L1_MVY) + 4 +: MV_BITS - 4];
-      origin_x    = block_column[in_block[0]][l];
-      origin_y    = block_row[in_block[0]][l];
-      area_x = {integer_x[9], integer_x} + {{3{origin_x[7]}}, origin_x};
-      area_y = {integer_y[9], integer_y} + {{3{origin_y[7]}}, origin_y};
-      in_window  &= ~area_x[10] & (area_x <= 11'd9) & ~area_y[10] & (area_y <= 11'd9);
-      in_area_column[l] = in_first ? origin_area_column[l] : area_x[3:0];
-      in_area_row[l]    = in_first ? origin_area_row[l] : area_y[3:0];
+      logic [10:0] integer_x;
+      logic [10:0] integer_y;
+      integer_x = {in_data[(l == 0 ? CAND_L0_MVX : CAND_L1_MVX) + MV_BITS - 1],
+                   in_data[(l == 0 ? CAND_L0_MVX : CAND_L1_MVX) + 4 +: MV_BITS - 4]};
+      integer_y = {in_data[(l == 0 ? CAND_L0_MVY : CAND_L1_MVY) + MV_BITS - 1],
+                   in_data[(l == 0 ? CAND_L0_MVY : CAND_L1_MVY) + 4 +: MV_BITS - 4]};
+      in_window &= ($signed(integer_x) >= $signed(column_low[l]))
+                 & ($signed(integer_x) <= $signed(column_high[l]))
+                 & ($signed(integer_y) >= $signed(row_low[l]))
+                 & ($signed(integer_y) <= $signed(row_high[l]));
+      in_area_column[l] = in_first ? origin_area_column[l] : integer_x[3:0] + column_offset[l];
+      in_area_row[l]    = in_first ? origin_area_row[l] : integer_y[3:0] + row_offset[l];
     end
     in_evaluated = in_first ? origin_evaluated : in_window;
   end
@@ -168,9 +177,9 @@ module bpr_top_dispatch
       in_entry[E_AREAS + 8*l +: 4]      = in_area_column[l];
       in_entry[E_AREAS + 8*l + 4 +: 4]  = in_area_row[l];
     end
-    in_entry[E_EVALUATED]                    = in_evaluated;
+    in_entry[E_EVALUATED]               = in_evaluated;
     in_entry[E_BLOCK +: 2]              = in_block;
-    in_entry[E_BANK]                    = in_first ? in_bank : block_bank[in_block[0]];
+    in_entry[E_BANK]                    = in_first ? in_bank : block_bank;
   end
 
   // ---- skid buffer ---------------------------------------------------------
@@ -249,10 +258,23 @@ module bpr_top_dispatch
 
   // ---- dispatch register ---------------------------------------------------
 
-  logic                  record_valid;
-  logic                  record_push;
-  logic [3:0]            record_engine;
-  logic [ENTRY_BITS-1:0] record;
+  // The fields for the engines and those for the collector queue are held
+  // apart, so that each group can stand near its users.
+
+  logic                    record_valid;
+  logic                    record_push;
+  logic [3:0]              record_engine;
+  logic [15:0]             record_areas;
+  logic [15:0]             record_phases;
+  logic [1:0]              record_block;
+  logic [1:0]              record_filter;
+  logic                    record_bank;
+  logic [7:0]              record_tag;
+  logic [7:0]              record_context;
+  logic                    record_first;
+  logic                    record_last;
+  logic [MV_RATE_BITS-1:0] record_mv_rate;
+  logic                    record_queue_bank;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -262,8 +284,18 @@ module bpr_top_dispatch
       record_valid <= go;
       record_push  <= head_pop;
     end
-    record_engine <= choice;
-    record        <= head;
+    record_engine     <= choice;
+    record_areas      <= head[E_AREAS +: 16];
+    record_phases     <= head[E_PHASES +: 16];
+    record_block      <= head[E_BLOCK +: 2];
+    record_filter     <= head[E_FILTER +: 2];
+    record_bank       <= head[E_BANK];
+    record_tag        <= head[E_TAG +: 8];
+    record_context    <= head[E_CONTEXT +: 8];
+    record_first      <= head[E_FIRST];
+    record_last       <= head[E_LAST];
+    record_mv_rate    <= head[E_MV_RATE +: MV_RATE_BITS];
+    record_queue_bank <= head[E_BANK];
   end
 
   assign dispatch_pending = record_push;
@@ -277,7 +309,7 @@ module bpr_top_dispatch
 
   logic record_buffer;
 
-  assign record_buffer = record[E_BLOCK];
+  assign record_buffer = record_block[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -309,27 +341,27 @@ module bpr_top_dispatch
 
   // ---- descriptor registers ------------------------------------------------
 
+  // The weights and the filter override of the block's bank are taken on the
+  // way into the descriptor registers, which stand at the engines.
+
   logic [DESC_BITS-1:0] descriptor;
-  logic                 record_bank;
   logic [2:0]           filter_setting;
 
-  assign record_bank    = record[E_BANK];
   assign filter_setting = bank_filter[record_bank];
 
   always_comb begin
-    descriptor[DESC_L0_COL +: 4]                    = record[E_AREAS +: 4];
-    descriptor[DESC_L0_ROW +: 4]                    = record[E_AREAS + 4 +: 4];
-    descriptor[DESC_L0_PHASE_X +: 4]                = record[E_PHASES +: 4];
-    descriptor[DESC_L0_PHASE_Y +: 4]                = record[E_PHASES + 4 +: 4];
-    descriptor[DESC_L1_COL +: 4]                    = record[E_AREAS + 8 +: 4];
-    descriptor[DESC_L1_ROW +: 4]                    = record[E_AREAS + 12 +: 4];
-    descriptor[DESC_L1_PHASE_X +: 4]                = record[E_PHASES + 8 +: 4];
-    descriptor[DESC_L1_PHASE_Y +: 4]                = record[E_PHASES + 12 +: 4];
-    descriptor[DESC_BUFFER]                         = record[E_BLOCK];
-    descriptor[DESC_GENERATION]                     = ~record[E_BLOCK + 1];
-    descriptor[DESC_SLOT +: 2]                      = record[E_BLOCK +: 2];
-    descriptor[DESC_FILTER +: 2]                    = filter_setting[2] ? filter_setting[1:0]
-                                                                        : record[E_FILTER +: 2];
+    descriptor[DESC_L0_COL +: 4]                    = record_areas[3:0];
+    descriptor[DESC_L0_ROW +: 4]                    = record_areas[7:4];
+    descriptor[DESC_L0_PHASE_X +: 4]                = record_phases[3:0];
+    descriptor[DESC_L0_PHASE_Y +: 4]                = record_phases[7:4];
+    descriptor[DESC_L1_COL +: 4]                    = record_areas[11:8];
+    descriptor[DESC_L1_ROW +: 4]                    = record_areas[15:12];
+    descriptor[DESC_L1_PHASE_X +: 4]                = record_phases[11:8];
+    descriptor[DESC_L1_PHASE_Y +: 4]                = record_phases[15:12];
+    descriptor[DESC_BUFFER]                         = record_block[0];
+    descriptor[DESC_GENERATION]                     = ~record_block[1];
+    descriptor[DESC_SLOT +: 2]                      = record_block;
+    descriptor[DESC_FILTER +: 2]                    = filter_setting[2] ? filter_setting[1:0] : record_filter;
     descriptor[DESC_WEIGHTS +: WEIGHTS*WEIGHT_BITS] = bank_weights[record_bank];
     descriptor[DESC_BANK]                           = record_bank;
   end
@@ -351,14 +383,14 @@ module bpr_top_dispatch
 
   always_comb begin
     queue_push      = record_push;
-    queue_tag       = record[E_TAG +: 8];
-    queue_context   = record[E_CONTEXT +: 8];
-    queue_first     = record[E_FIRST];
-    queue_last      = record[E_LAST];
+    queue_tag       = record_tag;
+    queue_context   = record_context;
+    queue_first     = record_first;
+    queue_last      = record_last;
     queue_evaluated = record_valid;
     queue_engine    = {record_engine[3] | record_engine[2], record_engine[3] | record_engine[1]};
-    queue_mv_rate   = record[E_MV_RATE +: MV_RATE_BITS];
-    queue_bank      = record_bank;
+    queue_mv_rate   = record_mv_rate;
+    queue_bank      = record_queue_bank;
   end
 
   // ---- assertions ----------------------------------------------------------

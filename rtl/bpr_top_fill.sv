@@ -6,52 +6,64 @@
 module bpr_top_fill
   import bpr_pkg::*;
 (
-  input  logic                             clk,
-  input  logic                             port_rst_n,
-  input  logic                             rst_n,
+  input  logic                                  clk,
+  input  logic                                  port_rst_n,
+  input  logic                                  rst_n,
 
   // ---- first candidate of a block ------------------------------------------
-  input  logic                             start,
-  input  logic [CAND_BITS-1:0]             start_data,
-  input  logic [1:0]                       start_block,
-  output logic [1:0][7:0]                  origin_column,
-  output logic [1:0][7:0]                  origin_row,
-  output logic                             origin_evaluated,
-  output logic [1:0][3:0]                  origin_area_column,
-  output logic [1:0][3:0]                  origin_area_row,
+  input  logic                                  start,
+  input  logic [CAND_BITS-1:0]                  start_data,
+  input  logic [1:0]                            start_block,
+  output logic [1:0][7:0]                       origin_column,
+  output logic [1:0][7:0]                       origin_row,
+  output logic                                  origin_evaluated,
+  output logic [1:0][3:0]                       origin_area_column,
+  output logic [1:0][3:0]                       origin_area_row,
 
   // ---- dispatch of the block under fill ------------------------------------
-  input  logic                             dispatched,
-  input  logic [1:0]                       dispatched_block,
+  input  logic                                  dispatched,
+  input  logic [1:0]                            dispatched_block,
 
   // ---- top windows ---------------------------------------------------------
-  output logic                             window_read,
-  output logic [1:0][7:0]                  window_even_addr,
-  output logic [1:0][7:0]                  window_odd_addr,
-  input  logic [1:0][REF_BEAT_BITS-1:0]    window_even_data,
-  input  logic [1:0][REF_BEAT_BITS-1:0]    window_odd_data,
+  output logic                                  window_read,
+  output logic [1:0][7:0]                       window_even_addr,
+  output logic [1:0][7:0]                       window_odd_addr,
+  input  logic [1:0][REF_BEAT_BITS-1:0]         window_even_data,
+  input  logic [1:0][REF_BEAT_BITS-1:0]         window_odd_data,
 
   // ---- source region -------------------------------------------------------
-  output logic                             source_read,
-  output logic [7:0]                       source_addr,
-  input  logic [2*SRC_BEAT_BITS-1:0]       source_data,
+  output logic                                  source_read,
+  output logic [7:0]                            source_addr,
+  input  logic [2*SRC_BEAT_BITS-1:0]            source_data,
 
-  // ---- engine fill ---------------------------------------------------------
-  output logic [1:0]                       fill_window_valid,
-  output logic [1:0]                       fill_window_buf,
-  output logic [1:0]                       fill_window_gen,
-  output logic [1:0][WINDOW_ADDR_BITS-1:0] fill_window_addr,
-  output logic [1:0][WINDOW_WORD_BITS-1:0] fill_window_data,
-  output logic                             fill_source_valid,
-  output logic [1:0]                       fill_source_slot,
-  output logic [3:0]                       fill_source_row,
-  output logic [SOURCE_ROW_BITS-1:0]       fill_source_data,
-  output logic                             fill_done
+  // ---- engine fill, controls per engine and list ---------------------------
+  output logic [3:0][1:0]                       fill_window_valid,
+  output logic [3:0][1:0]                       fill_window_buf,
+  output logic [3:0][1:0]                       fill_window_gen,
+  output logic [3:0][1:0][WINDOW_ADDR_BITS-1:0] fill_window_addr,
+  output logic [1:0][WINDOW_WORD_BITS-1:0]      fill_window_data,
+  output logic                                  fill_source_valid,
+  output logic [1:0]                            fill_source_slot,
+  output logic [3:0]                            fill_source_row,
+  output logic [SOURCE_ROW_BITS-1:0]            fill_source_data,
+  output logic                                  fill_done
 );
 
   // Rows stay below 96, so the quotient fits five bits.
   function automatic logic [6:0] divide_by_3(input logic [6:0] value);
     return {5'(value / 7'd3), 2'(value % 7'd3)};
+  endfunction
+
+  // Whether low - 16*position <= value <= high - 16*position, with constant
+  // bounds for each of the four block positions
+  function automatic logic in_range(input logic [9:0] value, input logic [1:0] position,
+                                    input int low, input int high);
+    logic [3:0] hit;
+    for (int p = 0; p < 4; p++) begin
+      hit[p] = ($signed(value) >= $signed(10'(low - 16 * p)))
+             & ($signed(value) <= $signed(10'(high - 16 * p)));
+    end
+    return hit[position];
   endfunction
 
   // ---- window origin -------------------------------------------------------
@@ -124,9 +136,9 @@ module bpr_top_fill
       // bits are those of ax, and likewise for ay.
       origin_area_column[l] = (low_x | high_x) ? tx[3:0] + 4'd4 : 4'd4;
       origin_area_row[l]    = (low_y | high_y) ? ty[3:0] + 4'd4 : 4'd4;
-      // Evaluated when tx lies in -4 to 101 and ty in -4 to 69
-      origin_evaluated &= (tx[11] ? (tx >= 12'hFFC) : (tx <= 12'd101))
-                        & (ty[11] ? (ty >= 12'hFFC) : (ty <= 12'd69));
+      // Evaluated when tx lies in -4 to 101 and ty in -4 to 69, which is
+      // checked on the vector alone, ahead of the sums.
+      origin_evaluated &= in_range(integer_x, bx, -29, 76) & in_range(integer_y, by, -13, 60);
 
       if (ay[11]) begin
         origin_first_row[l] = 7'd0;
@@ -365,13 +377,15 @@ module bpr_top_fill
     end
   end
 
+  // Each engine has its own copy of the window fill controls, which stands
+  // next to its pins, since the engine registers these far inside its edge.
+  // The window words are shared.
+
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
-      fill_window_valid <= 2'b00;
-      fill_source_valid <= 1'b0;
+      fill_window_valid <= '0;
     end else begin
-      fill_window_valid <= {2{read_valid}};
-      fill_source_valid <= source_read_valid;
+      fill_window_valid <= {4{{2{read_valid}}}};
     end
 
     if (!rst_n) begin
@@ -381,15 +395,42 @@ module bpr_top_fill
     end
 
     if (read_valid) begin
-      fill_window_buf  <= {2{block[0]}};
-      fill_window_gen  <= {2{~block[1]}};
-      fill_window_addr <= read_addr;
+      for (int e = 0; e < 4; e++) begin
+        fill_window_buf[e]  <= {2{block[0]}};
+        fill_window_gen[e]  <= {2{~block[1]}};
+        fill_window_addr[e] <= read_addr;
+      end
       fill_window_data <= aligned;
     end
+  end
+
+  // Source rows pass one more register on their way, which stands between
+  // the region macros and the engines. They are written long before an
+  // engine reads them, so the cycle costs nothing.
+
+  logic                       source_out_valid;
+  logic [1:0]                 source_out_slot;
+  logic [3:0]                 source_out_row;
+  logic [SOURCE_ROW_BITS-1:0] source_out_data;
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      source_out_valid  <= 1'b0;
+      fill_source_valid <= 1'b0;
+    end else begin
+      source_out_valid  <= source_read_valid;
+      fill_source_valid <= source_out_valid;
+    end
+
     if (source_read_valid) begin
-      fill_source_slot <= block;
-      fill_source_row  <= source_read_row;
-      fill_source_data <= source_samples;
+      source_out_slot <= block;
+      source_out_row  <= source_read_row;
+      source_out_data <= source_samples;
+    end
+    if (source_out_valid) begin
+      fill_source_slot <= source_out_slot;
+      fill_source_row  <= source_out_row;
+      fill_source_data <= source_out_data;
     end
   end
 

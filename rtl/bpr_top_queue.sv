@@ -15,12 +15,13 @@ module bpr_top_queue #(
   input  logic             pop,
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
-  output logic [PW:0]      count
+  output logic [DEPTH-1:0] occupied
 );
 
   // The head entry sits in a register of its own, so that the collector
-  // decides on register outputs. The store behind it takes the rest, and
-  // count covers both.
+  // decides on register outputs. The store behind it takes the rest.
+  // occupied[i] is set while more than i entries are held, head included,
+  // so that the late pop only shifts it and a room test is one bit.
 
   logic [WIDTH-1:0] entry [DEPTH];
   logic [PW-1:0]    write_pointer;
@@ -42,13 +43,17 @@ module bpr_top_queue #(
       read_pointer  <= '0;
       stored        <= '0;
       head_valid    <= 1'b0;
-      count         <= '0;
+      occupied      <= '0;
     end else begin
       write_pointer <= write_pointer + PW'(store);
       read_pointer  <= read_pointer + PW'(refill);
       stored        <= stored + (PW+1)'(store) - (PW+1)'(refill);
       head_valid    <= ~head_free | refill | direct;
-      count         <= count + (PW+1)'(push) - (PW+1)'(pop);
+      if (push && !pop) begin
+        occupied <= {occupied[DEPTH-2:0], 1'b1};
+      end else if (pop && !push) begin
+        occupied <= {1'b0, occupied[DEPTH-1:1]};
+      end
     end
 
     if (store) begin
@@ -62,7 +67,7 @@ module bpr_top_queue #(
   end
 
   a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    push |-> (count != (PW+1)'(DEPTH)) || pop)
+    push |-> !occupied[DEPTH-1] || pop)
     else $error("candidate queue overflow");
 
   a_no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
