@@ -421,3 +421,127 @@ with its committed values or dropped.
 Status counters cross from the core as snapshots, which the core sends
 continually through a request and acknowledge handshake. These crossings and the
 two resets are the only ones.
+
+7 Floorplan
+===========
+
+7.1 Sizes
+---------
+
+Each level's core is sized by the flow from its own synthesized netlist, with
+every flop counted as its scan twin, at 62% utilization and the required aspect
+ratio (height over width: 1.3 for the engine, 1.5 for the top). The figures
+below are those of the current placement at two samples per cycle (runs
+table, rows ``engine-place-n2-csa`` and ``top-place-stitch``).
+
+.. table:: Outline derivation
+
+   ============  ===============  ==============  ==============  ================
+   Level         Cell area um2    Macro area um2  Core um2        Core um
+   ============  ===============  ==============  ==============  ================
+   bpr_engine    8,879            8,061           27,323          144.99 x 188.46
+   bpr_top       3,798            131,926         218,995         382.05 x 573.21
+   ============  ===============  ==============  ==============  ================
+
+The top's macro area holds its eight SRAMs (16,790 um2) and the four engines
+at their die size of 149.31 x 192.78 um (115,136 um2). Each die has a margin of
+2.16 um (eight rows) round its core for the pins.
+
+7.2 Engine
+----------
+
+The two L0 window macros are stacked at the top of the west edge and turned MY,
+so that their pins, which are all on one edge, face the centre. The two L1
+window macros are stacked on the east edge in R0. The source tile sits in the
+south-west corner and the cost buffer in the south-east corner. The filters and
+blends fill the centre column between the window stacks, with the SATD trees
+below them. The centre column carries the fan-out of every interpolated sample
+to five blends and five trees, so global placement holds it to 55% density.
+Rows stop 2 um short of every macro, and the 6 um strip in front of each macro's
+pin edge is held at half density to leave room for hold buffers at the SRAM
+inputs.
+
+Every signal pin is on the north edge on M5: L0 fill above the west stack, L1
+fill above the east stack, and the source fill, descriptor, costs, status,
+clock, reset and scan pins between them.
+
+7.3 Top
+-------
+
+The engines stand in a 2x2 array in the south-east, with plain channels of
+12 um between them and above a 40 um band along the south edge that holds the
+APB registers, the configuration and the crossings. The eight top macros stand
+in a row along the north edge next to the fill pins, the even and odd macro of
+each pair facing each other (the west one turned MY) so that one channel holds
+their read, write and aligner logic. The fill logic sits in the band between
+the macro row and the engines. A column of about 71 um on the west holds the
+candidate input, the dispatcher, the collector and the result output. The
+broadcast fill reaches the lower engines on M7 over the upper ones.
+
+Candidates, results, ``clk`` and ``rst_n`` are on the west edge on M4, the
+reference and source fills on the north edge on M5, and APB, ``pclk``,
+``presetn`` and scan on the south edge on M5.
+
+7.4 Power Grid
+--------------
+
+The engine has M1 and M2 rails, M5 straps at a 2.16 um pitch and M6 straps at
+a 4.32 um pitch, which are its supply pins. The SRAMs' M4 rails are crossed by
+the M5 straps. The top carries M7 straps over each engine, placed from the
+engine's outline at a 10.8 um pitch, and M8 and M9 straps above, with its
+supply pins on M9. Signals route on M2 to M6 in the engine and M2 to M7 at the
+top.
+
+The static drop budget of 3% per rail is shared as 1% in the engine and 2% at
+the top. The engine's own drop analysis is fed only at the points where the
+top's M7 straps cross its M6 straps, so that the drop along M6 between them is
+counted in the engine.
+
+8 Timing
+========
+
+The targets hold at SS, 0.63 V, 100 C, with 5% on-chip variation on cells and
+nets, 10% more on the SRAMs (which have a typical view only), 22.3 ps setup and
+8 ps hold uncertainty. The ECO revision keeps 22.3 ps, which is more than 3% of
+714 ps. The scan shift mode runs both clocks at 10 ns with 300 ps setup
+uncertainty.
+
+The paths below set the pipeline, and each has its own register stage.
+
+.. table:: Pipeline budgets
+
+   ============================================  ===========================================
+   Path                                          Budget
+   ============================================  ===========================================
+   window read: SRAM (240 ps with derate), wire  one cycle, nothing else
+   and the segment aligner
+   8-tap filters                                 two stages horizontal, three vertical
+   blend, residual with fan-out to five trees    one stage each
+   per-weight accumulation over a block's rows   one-cycle loop
+   top window read and 48-to-25 aligner          one cycle
+   top to engine wire (up to about 350 um)       one cycle, registered at both ends
+   candidate flags to the ``cand_ready``         about 230 ps after the 65% input delay
+   register
+   ============================================  ===========================================
+
+Port budgets count from the mean clock arrival at the level's registers, and
+the port registers are kept within 30 ps of that mean. The engine's own budgets
+are 50% of the period in and out. The placed timing at SS, with scan flops,
+clock gates, derates and uncertainty, must be within 5% of 741 ps (WNS of at
+least -37 ps) at both levels before clock tree and routing. Synthesis uses LVT
+and RVT cells. SLVT is left to timing repair and held under 15% in the base
+revision, so that the 714 ps ECO has room under the 35% limit.
+
+9 Verification
+==============
+
+The reference model (package ``bpr_model_pkg``) is written from this
+specification and is the scoreboard of both testbenches. ``bpr_engine_tb``
+drives the engine through its ports and checks every cost word, pulse and
+status bit. ``bpr_top_tb`` checks every result word in block order and the
+handshake and reset rules of every port. Its workload run (two CTUs of 16
+blocks of 8 candidates) prints ``FIGURE samples_per_cycle``, ``FIGURE
+pair_cycles`` (4 times the cycles between the 9th and the last candidate
+accepted in one CTU, divided by the candidates accepted in between) and the
+whole run's cycles per candidate. The locked goal is ``pair_cycles`` of at most
+368 / ``SAMPLES_PER_CYCLE``.
