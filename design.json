@@ -77,7 +77,8 @@
       "+test=reset_apb",
       "+test=edges",
       "+test=apb",
-      "+test=mixed +seed=3"
+      "+test=mixed +seed=3",
+      "+test=dispatch"
     ]
   },
   "spec": "doc/spec.rst",

@@ -47,6 +47,10 @@ module bpr_top
 
   // ---- resets --------------------------------------------------------------
 
+  // Every port register is held closed while either stage is asserted. With
+  // the second stage alone, a one-cycle reset reopened a port at the edge
+  // before the logic reset had acted, from state left over from before it.
+
   logic core_port_rst_n;
   logic core_rst_n;
   logic apb_port_rst_n;

@@ -123,7 +123,7 @@ module bpr_top_apb #(
                  & ~pending & ~fetch_request & ~fetch_acknowledge;
 
   always_ff @(posedge pclk) begin
-    if (!port_rst_n) begin
+    if (!port_rst_n || !rst_n) begin
       commit_request    <= 1'b0;
       fetch_acknowledge <= 1'b0;
     end else begin

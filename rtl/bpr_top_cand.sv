@@ -149,7 +149,7 @@ module bpr_top_cand
   end
 
   always_ff @(posedge clk) begin
-    if (!port_rst_n) begin
+    if (!port_rst_n || !rst_n) begin
       cand_ready <= 1'b0;
     end else begin
       cand_ready <= ready_state

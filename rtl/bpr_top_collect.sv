@@ -142,7 +142,7 @@ module bpr_top_collect
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 4; e++) begin
-      if (!port_rst_n) begin
+      if (!port_rst_n || !rst_n) begin
         cost_ready[e] <= 1'b0;
       end else begin
         cost_ready[e] <= pop_evaluated & (entry_engine == e[1:0]);
@@ -423,7 +423,7 @@ module bpr_top_collect
   assign taken = res_valid & res_ready;
 
   always_ff @(posedge clk) begin
-    if (!port_rst_n) begin
+    if (!port_rst_n || !rst_n) begin
       res_valid <= 1'b0;
     end else begin
       res_valid <= emit_pending | (res_valid & ~res_ready);

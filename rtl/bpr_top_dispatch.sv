@@ -368,7 +368,7 @@ module bpr_top_dispatch
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 4; e++) begin
-      if (!port_rst_n) begin
+      if (!port_rst_n || !rst_n) begin
         desc_valid[e] <= 1'b0;
       end else begin
         desc_valid[e] <= record_valid & record_engine[e];

@@ -382,7 +382,7 @@ module bpr_top_fill
   // The window words are shared.
 
   always_ff @(posedge clk) begin
-    if (!port_rst_n) begin
+    if (!port_rst_n || !rst_n) begin
       fill_window_valid <= '0;
     end else begin
       fill_window_valid <= {4{{2{read_valid}}}};
@@ -414,7 +414,7 @@ module bpr_top_fill
   logic [SOURCE_ROW_BITS-1:0] source_out_data;
 
   always_ff @(posedge clk) begin
-    if (!port_rst_n) begin
+    if (!port_rst_n || !rst_n) begin
       source_out_valid  <= 1'b0;
       fill_source_valid <= 1'b0;
     end else begin

@@ -75,7 +75,7 @@ module bpr_top_ref
                                         : (beat_count == 10'(BEATS - 1));
 
   always_ff @(posedge clk) begin
-    if (!port_rst_n) begin
+    if (!port_rst_n || !rst_n) begin
       ref_ready <= 1'b0;
     end else begin
       ref_ready <= ~taken_all & ~(taken_all_but_one & ref_valid & ref_ready);

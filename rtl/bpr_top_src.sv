@@ -85,7 +85,7 @@ module bpr_top_src
                                         : (beat_count == 9'(BEATS - 1));
 
   always_ff @(posedge clk) begin
-    if (!port_rst_n) begin
+    if (!port_rst_n || !rst_n) begin
       src_ready <= 1'b0;
     end else begin
       src_ready <= ~taken_all & ~(taken_all_but_one & src_valid & src_ready);

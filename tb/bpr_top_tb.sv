@@ -20,6 +20,7 @@ module bpr_top_tb;
   localparam int  HISTORY       = 4096;
   localparam real STALE_NS      = 1000.0;
   localparam int  FILL_CYCLES   = 64;
+  localparam int  PROMPT_CYCLES = 8;
   localparam int  IDLE_LIMIT    = 40000;
   localparam int  REF_BEATS_CTU = 1024;
   localparam int  SRC_BEATS     = 512;
@@ -285,10 +286,11 @@ module bpr_top_tb;
   endfunction
 
   function automatic string result_text(logic [127:0] r);
-    return $sformatf({"tag %0d context %0d weight %0d none %0d skipped %0d total %0d",
-                      " top %0d bottom %0d 8x8 %0d %0d %0d %0d"},
-                     r[7:0], r[15:8], r[18:16], r[19], r[24:20], r[41:25], r[56:42], r[71:57],
-                     r[85:72], r[99:86], r[113:100], r[127:114]);
+    string head;
+    head = $sformatf("tag %0d context %0d weight %0d none %0d skipped %0d total %0d",
+                     r[7:0], r[15:8], r[18:16], r[19], r[24:20], r[41:25]);
+    return {head, $sformatf(" top %0d bottom %0d 8x8 %0d %0d %0d %0d",
+                            r[56:42], r[71:57], r[85:72], r[99:86], r[113:100], r[127:114])};
   endfunction
 
   function automatic logic [31:0] register_word(config_t c, int index);
@@ -514,6 +516,9 @@ module bpr_top_tb;
   int           res_percent         = 100;
   bit           res_hold            = 0;
   bit           junk_when_idle      = 0;
+  int           ref_pause_ctu       = -1;
+  int           ref_pause_beat      = 0;
+  int           ref_pause_left      = 0;
   int           src_pause_ctu       = -1;
   int           src_pause_beat      = 0;
   int           src_pause_cycles    = 0;
@@ -539,6 +544,8 @@ module bpr_top_tb;
   int           blocks_closed       = 0;
   int           firsts_seen         = 0;
   int           last_first_cycle    = NEVER;
+  int           last_close_cycle    = NEVER;
+  int           first_delay         = 0;
   int           eval_last_cycle [4] = '{default: NEVER};
   expect_t      expect_q [$];
 
@@ -624,6 +631,7 @@ module bpr_top_tb;
     if (c.first) begin
       if (block_open)
         fail("bench plan holds a first candidate inside a block");
+      first_delay      = cycle - last_close_cycle;
       block_cands.delete();
       block_open       = 1'b1;
       block_ctu        = item.ctu;
@@ -647,6 +655,7 @@ module bpr_top_tb;
     ctu_last[item.ctu] = cycle;
 
     if (c.last) begin
+      last_close_cycle = cycle;
       if (c.last_of_ctu) begin
         end_seen[cand_ctu]  = 1'b1;
         end_first[cand_ctu] = last_first_cycle;
@@ -756,6 +765,7 @@ module bpr_top_tb;
     blocks_closed    = 0;
     firsts_seen      = 0;
     last_first_cycle = NEVER;
+    last_close_cycle = NEVER;
     for (int i = 0; i < 4; i++)
       eval_last_cycle[i] = NEVER;
     for (int i = 0; i < MAX_CTUS; i++) begin
@@ -868,6 +878,14 @@ module bpr_top_tb;
       fail($sformatf("cand_ready high with CTU %0d incomplete (%0d reference and %0d source beats)",
                      cand_ctu, ref_done[cand_ctu], src_done[cand_ctu]));
 
+    // fill ports open from a CTU's first beat to its last
+    if (checks_armed && core_sync3 && ref_beat > 0 && !ref_ready)
+      fail($sformatf("ref_ready low after %0d of the %0d beats of CTU %0d", ref_beat, REF_BEATS_CTU,
+                     ref_plan[0]));
+    if (checks_armed && core_sync3 && src_beat > 0 && !src_ready)
+      fail($sformatf("src_ready low after %0d of the %0d beats of CTU %0d", src_beat, SRC_BEATS,
+                     src_plan[0]));
+
     // progress
     hist_accepted[cycle % HISTORY] = accepted_count;
     hist_results[cycle % HISTORY]  = result_count;
@@ -902,7 +920,10 @@ module bpr_top_tb;
       ref_valid = 1'b0;
       if (junk_when_idle)
         ref_data[31:0] = next_random(drive_state);
-      if (ref_plan.size() != 0 && (ref_percent >= 100 || pick(drive_state, 0, 99) < ref_percent)) begin
+      if (ref_plan.size() != 0 && ref_plan[0] == ref_pause_ctu && ref_beat == ref_pause_beat
+          && ref_pause_left > 0) begin
+        ref_pause_left--;
+      end else if (ref_plan.size() != 0 && (ref_percent >= 100 || pick(drive_state, 0, 99) < ref_percent)) begin
         ref_valid = 1'b1;
         ref_data  = ref_word(ctu_slot[ref_plan[0]], ref_beat);
       end
@@ -1281,6 +1302,17 @@ module bpr_top_tb;
   endtask
 
   task automatic core_reset_release(real phase);
+    @(posedge clk);
+    #(phase * clk_period_ns);
+    rst_n = 1'b1;
+  endtask
+
+  // Low across exactly one rising edge of clk
+  task automatic core_reset_pulse(real phase);
+    @(posedge clk);
+    #(phase * clk_period_ns);
+    rst_n = 1'b0;
+    core_resets++;
     @(posedge clk);
     #(phase * clk_period_ns);
     rst_n = 1'b1;
@@ -1727,6 +1759,11 @@ module bpr_top_tb;
     junk_when_idle = 1'b1;
     ref_percent    = 85;
 
+    // reference stalled before its last beat
+    ref_pause_ctu  = 1;
+    ref_pause_beat = REF_BEATS_CTU - 1;
+    ref_pause_left = 5;
+
     add_traffic(DATA_SMOOTH, 1, 1, 1, MODE_INSIDE);
     add_traffic(DATA_SMOOTH, 3, 1, 1, MODE_INSIDE);
     add_traffic(DATA_SMOOTH, 16, 1, 1, MODE_FIRSTEDGE);
@@ -1740,6 +1777,8 @@ module bpr_top_tb;
     add_traffic(DATA_SMOOTH, 2, 2, 2, MODE_INSIDE);
     add_traffic(DATA_SMOOTH, 1, 1, 1, MODE_INSIDE);
     wait_idle();
+    if (ref_pause_left != 0)
+      fail("the reference stall never took place");
     if (src_pause_state <= src_pause_cycles)
       fail("the source stall never took place");
     status_quiet_check();
@@ -1905,6 +1944,41 @@ module bpr_top_tb;
     status_quiet_check();
   endtask
 
+  // The same CTU and lone candidate are offered after each pulse, and the
+  // pulse steps back from the cycle at which the block's result appeared
+  // when no reset came. Nothing from before a pulse may leave after it.
+  task automatic short_resets(input int first_back, input int last_back);
+    int unsigned saved;
+    int          latency;
+    int          base;
+    int          target;
+
+    wait_idle();
+    ref_percent = 100;
+    src_percent = 100;
+    res_percent = 100;
+    saved       = gen_state;
+    add_traffic(DATA_SMOOTH, 1, 1, 1, MODE_INSIDE);
+    wait_idle();
+    latency = last_result_cycle - last_first_cycle;
+    for (int back = first_back; back <= last_back; back++) begin
+      gen_state = saved;
+      base      = firsts_seen;
+      add_traffic(DATA_SMOOTH, 1, 1, 1, MODE_INSIDE);
+      while (firsts_seen == base)
+        @(posedge clk);
+      target = last_first_cycle + latency - back;
+      while (cycle < target)
+        @(posedge clk);
+      if (expect_q.size() != 1)
+        fail($sformatf("result out more than %0d cycles early, before the reset pulse", back));
+      core_reset_pulse(0.4);
+      clk_cycles(40);
+      if (result_count != 0 || expect_q.size() != 0)
+        fail($sformatf("block result not dropped by a one-cycle reset %0d cycles before it", back));
+    end
+  endtask
+
   task automatic run_reset_core();
     real phases [3] = '{0.3, 0.55, 0.9};
     int  kind;
@@ -1964,6 +2038,9 @@ module bpr_top_tb;
       core_reset_release(phases[(s + seed + 1) % 3]);
       reg_expect(ADDR_WEIGHTS, working[0]);
     end
+
+    // One-cycle resets from one to sixteen cycles before a result.
+    short_resets(1, 16);
     wait_idle();
     status_quiet_check();
   endtask
@@ -2164,6 +2241,61 @@ module bpr_top_tb;
     status_quiet_check();
   endtask
 
+  task automatic run_dispatch();
+    int          ctu;
+    int unsigned probe_state;
+    int unsigned resume_state;
+    int          latency [4];
+
+    start_up();
+    junk_when_idle = 1'b1;
+
+    // The same lone first candidate goes to each engine in turn. A block of
+    // e candidates holds engines 0 to e-1, so the probe block after it goes
+    // to engine e. The probe's block number is even, so that it always fills
+    // window buffer 0, and every engine must then take the same number of
+    // cycles from its acceptance to its result.
+    probe_state = next_random(gen_state);
+    for (int e = 0; e < 4; e++) begin
+      add_ctu(DATA_SMOOTH, ctu);
+      if ((block_index + ((e != 0) ? 1 : 0)) % 2 != 0)
+        add_block(ctu, 3, 3, 1, MODE_INSIDE, 1'b0);
+      wait_idle();
+      if (e != 0)
+        add_block(ctu, 0, 0, e, MODE_INSIDE, 1'b0);
+      resume_state = gen_state;
+      gen_state    = probe_state;
+      add_block(ctu, 2, 1, 1, MODE_INSIDE, 1'b1);
+      gen_state    = resume_state;
+      wait_idle();
+      latency[e] = last_result_cycle - last_first_cycle;
+    end
+    $display("Lone first candidate to its result: %0d, %0d, %0d and %0d cycles on engines 0 to 3",
+             latency[0], latency[1], latency[2], latency[3]);
+    for (int e = 1; e < 4; e++)
+      if (latency[e] != latency[0])
+        fail($sformatf("lone first candidate took %0d cycles to its result on engine %0d, %0d on engine 0",
+                       latency[e], e, latency[0]));
+
+    // Ten candidates eight cycles apart fill every engine and descriptor
+    // slot and leave two waiting. The next block's buffer was freed when the
+    // result of the block two back left, so only the pacing registers may
+    // delay its first candidate.
+    for (int parity = 0; parity < 2; parity++) begin
+      add_ctu(DATA_SMOOTH, ctu);
+      if (block_index % 2 != parity)
+        add_block(ctu, 3, 3, 1, MODE_INSIDE, 1'b0);
+      wait_idle();
+      add_block(ctu, 1, 2, 10, MODE_INSIDE, 1'b0, 0, 8);
+      add_block(ctu, 2, 2, 1, MODE_INSIDE, 1'b1);
+      wait_idle();
+      if (first_delay > PROMPT_CYCLES)
+        fail($sformatf("first candidate accepted %0d cycles after the last one, with its buffer free",
+                       first_delay));
+    end
+    status_quiet_check();
+  endtask
+
   // ---- main ----------------------------------------------------------------
 
   initial begin
@@ -2191,6 +2323,7 @@ module bpr_top_tb;
       "edges":        run_edges();
       "apb":          run_apb();
       "mixed":        run_mixed();
+      "dispatch":     run_dispatch();
       default:        fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
