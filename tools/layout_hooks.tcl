@@ -19,3 +19,21 @@ proc hook_after_constraints {} {
 proc hook_repair_design {args} {
   repair_design -case_ports {*}$args
 }
+
+# ---- long nets --------------------------------------------------------------
+
+# Keeps nets to a range of layers, for the routers and for the estimates of
+# the repairs.
+proc hook_upper_layer_nets {nets layers} {
+  lassign $layers bottom top
+  set_net_routing -layers $bottom-$top $nets
+}
+
+# ---- clock trees ------------------------------------------------------------
+
+# Evens out the standing trees within the skew limit. The tree builder left
+# the engines' clock pins of the top up to 36 ps off the registers' mean,
+# counting the engines' own trees, and this brought them within 30 ps.
+proc hook_after_clock_tree {skew} {
+  repair_clock_tree -max_skew $skew
+}

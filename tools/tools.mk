@@ -74,3 +74,12 @@ define equivalence_run
 	  if [ $$status -ne 0 ]; then echo "$(1): equivalence not proved (exit $$status), see $(call EQ_DIR,$(1))/eqcheck.log"; exit 1; fi
 	@echo "$(1): $(notdir $(2)) proved equal to the RTL"
 endef
+
+# ---- simulation -------------------------------------------------------------
+
+SIMULATOR ?= poppy
+
+# Gate-level runs start from X in four states, with the cell models'
+# timing blocks left out.
+# $(call netlist_sim_run,TOP,FILES,LOG)
+netlist_sim_run = $(SIMULATOR) sim -nospecify --timescale 1ns/1ps --top $(1) $(2) > $(3) 2>&1
