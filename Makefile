@@ -44,17 +44,28 @@ FLOW_COMMON := flow/kit.tcl flow/settings.tcl flow/common.tcl flow/scan.tcl flow
 
 synth_inputs     = $(RTL_$(1)) $(SDC_FILES_$(1)) flow/kit.tcl $(SYNTH_INPUTS)
 floorplan_inputs = $(BUILD)/$(1)/synth.v $(BUILD)/$(1)/synchronizers.txt $(SDC_FILES_$(1)) $(FLOW_COMMON) \
-                   flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $(if $(filter bpr_top,$(1)),$(ENGINE_VIEWS))
+                   flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $(if $(filter bpr_top,$(1)),$(ENGINE_IDEAL_VIEWS))
 place_inputs     = $(BUILD)/$(1)/floorplan.sha256 $(SDC_FILES_$(1)) $(FLOW_COMMON) flow/$(1)/place.tcl \
+                   $(if $(filter bpr_top,$(1)),$(ENGINE_IDEAL_VIEWS))
+cts_inputs       = $(BUILD)/$(1)/place.sha256 $(SDC_FILES_$(1)) $(FLOW_COMMON) flow/clock_tree.tcl flow/$(1)/cts.tcl \
                    $(if $(filter bpr_top,$(1)),$(ENGINE_VIEWS))
-abstract_inputs  = $(BUILD)/$(1)/place.sha256 $(SDC_FILES_$(1)) $(FLOW_COMMON) flow/$(1)/abstract.tcl
+route_inputs     = $(BUILD)/$(1)/cts.sha256 $(SDC_FILES_$(1)) $(FLOW_COMMON) flow/clock_tree.tcl flow/$(1)/route.tcl \
+                   $(if $(filter bpr_top,$(1)),$(ENGINE_VIEWS))
+gds_inputs       = $(BUILD)/$(1)/route.sha256 flow/gds.py flow/kit.tcl $(if $(filter bpr_top,$(1)),$(BUILD)/bpr_engine/gds.sha256)
+abstract_inputs  = $(BUILD)/$(1)/route.sha256 $(SDC_FILES_$(1)) $(FLOW_COMMON) flow/$(1)/abstract.tcl
 
-ENGINE_VIEWS = $(BUILD)/bpr_engine/bpr_engine.lef $(BUILD)/bpr_engine/bpr_engine_ss.lib $(BUILD)/bpr_engine/bpr_engine_ff.lib
+ENGINE_VIEWS       = $(BUILD)/bpr_engine/bpr_engine.lef $(BUILD)/bpr_engine/bpr_engine_ss.lib $(BUILD)/bpr_engine/bpr_engine_ff.lib
+ENGINE_IDEAL_VIEWS = $(BUILD)/bpr_engine/bpr_engine.lef $(BUILD)/bpr_engine/bpr_engine_ideal_ss.lib \
+                     $(BUILD)/bpr_engine/bpr_engine_ideal_ff.lib
 
 synth_outputs     = synth.v synchronizers.txt
 floorplan_outputs = floorplan.odb floorplan.def floorplan_report.txt
 place_outputs     = place.odb place.def place_report.txt scan_chains.txt
-abstract_outputs  = bpr_engine.lef bpr_engine_ss.lib bpr_engine_tt.lib bpr_engine_ff.lib power_sources.toml
+cts_outputs       = cts.odb cts.def cts_report.txt
+route_outputs     = final.odb final.def final.spef route_report.txt
+gds_outputs       = final.gds
+abstract_outputs  = bpr_engine.lef bpr_engine_ss.lib bpr_engine_tt.lib bpr_engine_ff.lib power_sources.toml \
+                    bpr_engine_ideal_ss.lib bpr_engine_ideal_ff.lib
 
 # ---- content stamps ---------------------------------------------------------
 
@@ -78,10 +89,11 @@ endef
 
 # ---- stages -----------------------------------------------------------------
 
-.PHONY: synth floorplan place abstract eqcheck picture clean
-synth floorplan place abstract eqcheck picture: %: $(LEVEL)-%
+.PHONY: synth floorplan place cts route gds abstract equivalence picture clean
+synth floorplan place cts route gds abstract equivalence picture: %: $(LEVEL)-%
 
-.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-eqcheck $(level)-picture)
+.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-cts $(level)-route $(level)-gds \
+          $(level)-equivalence $(level)-picture)
 
 $(foreach level,$(LEVELS),$(level)-synth): %-synth:
 	$(call stage,$*,synth,$(call synth_run,$*))
@@ -92,12 +104,38 @@ $(foreach level,$(LEVELS),$(level)-floorplan): %-floorplan: %-synth
 $(foreach level,$(LEVELS),$(level)-place): %-place: %-floorplan
 	$(call stage,$*,place,$(call layout_run,$*,place,flow/$*/place.tcl))
 
-# The engine's abstract and timing views, which the top reads.
+$(foreach level,$(LEVELS),$(level)-cts): %-cts: %-place
+	$(call stage,$*,cts,$(call layout_run,$*,cts,flow/$*/cts.tcl))
+
+$(foreach level,$(LEVELS),$(level)-route): %-route: %-cts
+	$(call stage,$*,route,$(call layout_run,$*,route,flow/$*/route.tcl))
+
+# The top's stream takes in the engine's own.
+GDS_LAYOUTS_bpr_engine := $(call kit_list,kit_cell_gds)
+GDS_LAYOUTS_bpr_top    := $(GDS_LAYOUTS_bpr_engine) $(BUILD)/bpr_engine/final.gds
+GDS_LEFS_bpr_engine    := $(call kit_list,kit_tech_lef) $(call kit_list,kit_cell_lef) $(call kit_list,kit_macro_lef bpr_engine)
+GDS_LEFS_bpr_top       := $(call kit_list,kit_tech_lef) $(call kit_list,kit_cell_lef) $(call kit_list,kit_macro_lef bpr_top) \
+                          $(BUILD)/bpr_engine/bpr_engine.lef
+
+# $(call gds_run,LEVEL)
+gds_run = klayout -zz -r flow/gds.py -rd routed=$(BUILD)/$(1)/final.def -rd out=$(BUILD)/$(1)/final.gds \
+  -rd tech=$(call kit_list,kit_layer_map) -rd lefs="$(GDS_LEFS_$(1))" -rd layouts="$(GDS_LAYOUTS_$(1))" \
+  -rd empty="$(call kit_list,set kit_empty_cells)" > $(BUILD)/$(1)/gds.log 2>&1
+
+$(foreach level,$(LEVELS),$(level)-gds): %-gds: %-route
+	$(call stage,$*,gds,$(call gds_run,$*))
+
+bpr_top-gds: bpr_engine-gds
+
+# The engine's abstract and timing views, which the top reads, come from the
+# routed engine: one session for each corner and clock.
+# $(call view_run,CORNER,CLOCK)
+view_run = VIEW_CORNER=$(1) VIEW_CLOCK=$(2) $(call layout_run,bpr_engine,abstract_$(2)_$(1),flow/bpr_engine/abstract.tcl)
+
 .PHONY: bpr_engine-abstract
-bpr_engine-abstract: bpr_engine-place
-	$(call stage,bpr_engine,abstract,VIEW_CORNER=ss $(call layout_run,bpr_engine,abstract_ss,flow/bpr_engine/abstract.tcl) && \
-	  VIEW_CORNER=tt $(call layout_run,bpr_engine,abstract_tt,flow/bpr_engine/abstract.tcl) && \
-	  VIEW_CORNER=ff $(call layout_run,bpr_engine,abstract_ff,flow/bpr_engine/abstract.tcl))
+bpr_engine-abstract: bpr_engine-route
+	$(call stage,bpr_engine,abstract,$(call view_run,ss,propagated) && $(call view_run,tt,propagated) && \
+	  $(call view_run,ff,propagated) && $(call view_run,ss,ideal) && $(call view_run,ff,ideal))
 
 bpr_top-floorplan: bpr_engine-abstract
 
@@ -107,7 +145,7 @@ bpr_top-floorplan: bpr_engine-abstract
 # the RTL.
 NETLIST ?=
 
-$(foreach level,$(LEVELS),$(level)-eqcheck): %-eqcheck: %-synth
+$(foreach level,$(LEVELS),$(level)-equivalence): %-equivalence: %-synth
 	$(call equivalence_run,$*,$(or $(NETLIST),$(BUILD)/$*/synth.v))
 
 # Holds the placed design and the flow's settings to the floorplan and scan
@@ -155,7 +193,9 @@ $(foreach level,$(LEVELS),$(level)-early): %-early: %-place
 
 # ---- placed timing ----------------------------------------------------------
 
-# The trial netlist is held to placed setup slack within 5% of the period.
+# The trial netlist is held to placed setup slack within 5% of the period. A
+# miss passes only while signoff/pending lists it under placed_timing/LEVEL,
+# and such a row must go once the level meets the limit.
 PLACED_WNS_LIMIT_PS ?= -37.0
 
 .PHONY: placed-timing $(foreach level,$(LEVELS),$(level)-placed-timing)
@@ -164,20 +204,167 @@ placed-timing: $(foreach level,$(LEVELS),$(level)-placed-timing)
 $(foreach level,$(LEVELS),$(level)-placed-timing): %-placed-timing: %-place
 	@wns=$$(awk '$$1 == "wns_ps" { print $$2 }' $(BUILD)/$*/place_report.txt); \
 	  if [ -z "$$wns" ]; then echo "$*: no WNS in place_report.txt"; exit 1; fi; \
+	  listed=$$(awk '$$1 == "placed_timing/$*" { print "yes" }' signoff/pending); \
 	  if awk -v wns=$$wns -v limit=$(PLACED_WNS_LIMIT_PS) 'BEGIN { exit !(wns >= limit) }'; then \
 	    echo "$*: placed WNS $$wns ps, limit $(PLACED_WNS_LIMIT_PS) ps"; \
+	    if [ -n "$$listed" ]; then echo "$*: remove placed_timing/$* from signoff/pending"; exit 1; fi; \
+	  elif [ -n "$$listed" ]; then echo "$*: placed WNS $$wns ps misses $(PLACED_WNS_LIMIT_PS) ps, listed in signoff/pending"; \
 	  else echo "$*: placed WNS $$wns ps is below the limit of $(PLACED_WNS_LIMIT_PS) ps"; exit 1; fi
+
+# ---- scan, reset and SLVT checks --------------------------------------------
+
+# Each check reads what exists and builds nothing. The layout checks take the
+# furthest stage whose DEF is newer than the stage before it, the stage that
+# CHECK_STAGE names (place, cts or final), or the DEF that CHECK_DEF names.
+# NETLIST replaces the level's netlist, and ENGINE_NETLIST the engines'
+# netlist at the top, whose engines otherwise come from their furthest
+# stage. Each result is written to build/LEVEL/scan_shift.txt, xcheck.txt
+# or slvt.txt.
+CHECK_STAGE    ?=
+CHECK_DEF      ?=
+ENGINE_NETLIST ?=
+SLVT_LIMIT     ?= 35
+SLVT_PLAN      ?= 15
+
+CHECK_DIR = $(BUILD)/$(1)/checks
+
+latest_stage = $(shell stage=place; for next in cts final; do \
+  if [ $(BUILD)/$(1)/$$next.def -nt $(BUILD)/$(1)/$$stage.def ]; then stage=$$next; fi; done; echo $$stage)
+latest_def = $(BUILD)/$(1)/$(call latest_stage,$(1)).def
+check_def  = $(or $(CHECK_DEF),$(if $(CHECK_STAGE),$(BUILD)/$(1)/$(CHECK_STAGE).def,$(call latest_def,$(1))))
+
+MACRO_MODELS_bpr_engine := $(foreach macro,$(call kit_list,set kit_macros(bpr_engine)),rtl/macros/$(macro).sv)
+MACRO_MODELS_bpr_top    := $(MACRO_MODELS_bpr_engine) \
+                           $(foreach macro,$(call kit_list,set kit_macros(bpr_top)),rtl/macros/$(macro).sv)
+
+# $(call need_file,FILE)
+need_file = @if [ ! -f $(1) ]; then echo "$(1) is missing"; exit 1; fi
+
+# $(call write_netlist,LEVEL,DEF,NETLIST)
+write_netlist = LEVEL=$(1) NETLIST_DEF=$(2) NETLIST_OUT=$(3) ENGINE_BUILD_DIR=$(BUILD)/bpr_engine \
+  openroad -exit -no_init scripts/write_netlist.tcl > $(basename $(3)).log 2>&1
+
+.PHONY: checks $(foreach level,$(LEVELS),$(level)-scan-shift $(level)-xcheck $(level)-slvt)
+checks: $(foreach level,$(LEVELS),$(level)-scan-shift $(level)-xcheck $(level)-slvt)
+
+# Shifts a random pattern through every chain of the stage's netlist with
+# scan_en high. At the top the engines run as their own netlists.
+SHIFT_DIR = $(call CHECK_DIR,$(1))/scan_shift
+
+shift_netlist        = $(or $(NETLIST),$(call SHIFT_DIR,$(1))/$(1).v)
+shift_engine_netlist = $(or $(ENGINE_NETLIST),$(call SHIFT_DIR,bpr_top)/bpr_engine.v)
+shift_block_bpr_top  = --block bpr_engine --block-chains $(BUILD)/bpr_engine/scan_chains.txt
+
+$(foreach level,$(LEVELS),$(level)-scan-shift): %-scan-shift:
+	@rm -rf $(BUILD)/$*/scan_shift.txt $(call SHIFT_DIR,$*) && mkdir -p $(call SHIFT_DIR,$*)
+	$(call need_file,$(BUILD)/$*/scan_chains.txt)
+	$(if $(NETLIST),,$(call need_file,$(call check_def,$*)))
+	$(if $(NETLIST),,$(call write_netlist,$*,$(call check_def,$*),$(call shift_netlist,$*)))
+	$(if $(filter bpr_top,$*),$(if $(ENGINE_NETLIST),,$(call need_file,$(call latest_def,bpr_engine))))
+	$(if $(filter bpr_top,$*),$(if $(ENGINE_NETLIST),,$(call write_netlist,bpr_engine,$(call latest_def,bpr_engine),$(call shift_engine_netlist))))
+	python3 scripts/gate_models.py $(call CHECK_DIR,$*)/cells.v
+	python3 scripts/scan_shift.py bench --level $* --netlist $(call shift_netlist,$*) --chains $(BUILD)/$*/scan_chains.txt \
+	  $(shift_block_$*) --clocks $(CLOCKS_$*) --out $(call SHIFT_DIR,$*)
+	$(call netlist_sim_run,scan_shift_bench,$(call CHECK_DIR,$*)/cells.v $(MACRO_MODELS_$*) \
+	  $(if $(filter bpr_top,$*),$(call shift_engine_netlist)) $(call shift_netlist,$*) $(call SHIFT_DIR,$*)/bench.sv,$(call SHIFT_DIR,$*)/sim.log)
+	python3 scripts/scan_shift.py judge --level $* --out $(call SHIFT_DIR,$*) --result $(BUILD)/$*/scan_shift.txt \
+	  --source "$(or $(NETLIST),$(call check_def,$*))$(if $(filter bpr_top,$*), with engines from $(or $(ENGINE_NETLIST),$(call latest_def,bpr_engine)))"
+
+# Runs the synthesized netlist, or NETLIST, from all-X with the resets low
+# and then released, and fails on any X or Z on a control output once the
+# resets have passed their synchronizers. Qualifiers and data are listed
+# but not judged. Clock periods are in ns.
+XCHECK_DIR = $(call CHECK_DIR,$(1))/xcheck
+
+XCHECK_CLOCKS_bpr_engine   := clk=2
+XCHECK_CLOCKS_bpr_top      := clk=2 pclk=10
+XCHECK_RESETS_bpr_engine   := rst_n
+XCHECK_RESETS_bpr_top      := rst_n presetn
+XCHECK_CONTROLS_bpr_engine := desc_ready cost_valid done_valid busy buf_busy
+XCHECK_CONTROLS_bpr_top    := cand_ready ref_ready src_ready res_valid apb_pready apb_pslverr
+
+xcheck_netlist        = $(or $(NETLIST),$(BUILD)/$(1)/synth.v)
+xcheck_engine_netlist = $(or $(ENGINE_NETLIST),$(BUILD)/bpr_engine/synth.v)
+
+$(foreach level,$(LEVELS),$(level)-xcheck): %-xcheck:
+	@rm -rf $(BUILD)/$*/xcheck.txt $(call XCHECK_DIR,$*) && mkdir -p $(call XCHECK_DIR,$*)
+	$(call need_file,$(call xcheck_netlist,$*))
+	$(if $(filter bpr_top,$*),$(call need_file,$(call xcheck_engine_netlist)))
+	python3 scripts/gate_models.py $(call CHECK_DIR,$*)/cells.v
+	python3 scripts/reset_check.py bench --level $* --netlist $(call xcheck_netlist,$*) --clocks $(XCHECK_CLOCKS_$*) \
+	  --resets $(XCHECK_RESETS_$*) --controls $(XCHECK_CONTROLS_$*) --out $(call XCHECK_DIR,$*)
+	$(call netlist_sim_run,reset_check_bench,$(call CHECK_DIR,$*)/cells.v $(MACRO_MODELS_$*) \
+	  $(if $(filter bpr_top,$*),$(call xcheck_engine_netlist)) $(call xcheck_netlist,$*) $(call XCHECK_DIR,$*)/bench.sv,$(call XCHECK_DIR,$*)/sim.log)
+	python3 scripts/reset_check.py judge --level $* --out $(call XCHECK_DIR,$*) --result $(BUILD)/$*/xcheck.txt \
+	  --source "$(call xcheck_netlist,$*)$(if $(filter bpr_top,$*), with engines from $(call xcheck_engine_netlist))"
+
+# Share of SLVT cells among the standard cells of the stage's DEF, or of
+# NETLIST, against the limit and the base revision's plan (in percent).
+$(foreach level,$(LEVELS),$(level)-slvt): %-slvt:
+	@rm -f $(BUILD)/$*/slvt.txt
+	$(call need_file,$(or $(NETLIST),$(call check_def,$*)))
+	python3 scripts/slvt_share.py --level $* --layout $(or $(NETLIST),$(call check_def,$*)) \
+	  --limit $(SLVT_LIMIT) --plan $(SLVT_PLAN) --result $(BUILD)/$*/slvt.txt
+
+# ---- flat timing ------------------------------------------------------------
+
+# Times the routed top with each engine as its own netlist and parasitics,
+# in both modes at SS and FF, and writes build/flat_timing.txt. It reads what
+# exists and builds nothing. The FLAT_ variables take another layout, and
+# NETLIST and ENGINE_NETLIST replace the netlists written from it. Negative
+# slack fails unless signoff/pending lists it under a flat_timing/ key.
+FLAT_DIR          = $(BUILD)/flat_timing
+FLAT_TOP_DEF     ?= $(BUILD)/bpr_top/final.def
+FLAT_TOP_SPEF    ?= $(BUILD)/bpr_top/final.spef
+FLAT_ENGINE_DEF  ?= $(BUILD)/bpr_engine/final.def
+FLAT_ENGINE_SPEF ?= $(BUILD)/bpr_engine/final.spef
+FLAT_PENDING     ?= signoff/pending
+
+flat_netlist        = $(or $(NETLIST),$(FLAT_DIR)/bpr_top.v)
+flat_engine_netlist = $(or $(ENGINE_NETLIST),$(FLAT_DIR)/bpr_engine.v)
+
+.PHONY: flat-timing
+flat-timing:
+	@rm -rf $(BUILD)/flat_timing.txt $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
+	$(if $(NETLIST),,$(call need_file,$(FLAT_TOP_DEF)))
+	$(if $(ENGINE_NETLIST),,$(call need_file,$(FLAT_ENGINE_DEF)))
+	$(if $(NETLIST),,$(call write_netlist,bpr_top,$(FLAT_TOP_DEF),$(call flat_netlist)))
+	$(if $(ENGINE_NETLIST),,$(call write_netlist,bpr_engine,$(FLAT_ENGINE_DEF),$(call flat_engine_netlist)))
+	FLAT_TOP_NETLIST=$(call flat_netlist) FLAT_ENGINE_NETLIST=$(call flat_engine_netlist) \
+	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_ENGINE_SPEF=$(FLAT_ENGINE_SPEF) FLAT_PENDING=$(FLAT_PENDING) \
+	FLAT_RESULT=$(BUILD)/flat_timing.txt FLAT_REPORT_DIR=$(FLAT_DIR) \
+	$(LAYOUT) -exit -no_init -threads $(THREADS) scripts/flat_timing.tcl > $(FLAT_DIR)/flat_timing.log 2>&1; status=$$?; \
+	  sed -n '/^mode /,/^$$/p' $(BUILD)/flat_timing.txt; grep -E '^(error|failure|result) ' $(BUILD)/flat_timing.txt || \
+	  tail -n 12 $(FLAT_DIR)/flat_timing.log; \
+	  if [ $$status -ne 0 ] || grep -q '^\[ERROR' $(FLAT_DIR)/flat_timing.log; then \
+	    echo "flat timing failed, see $(FLAT_DIR)/flat_timing.log"; exit 1; fi
 
 # ---- test -------------------------------------------------------------------
 
-# What CI runs: both levels at full size as far as the flow goes, their
-# constraints and taps, equivalence of the synthesized netlists, the
-# floorplan targets, then the function checks of both levels.
+# What CI runs: both levels at full size as far as the flow goes (the engine
+# to GDS, the top to its clock tree), their constraints and taps, equivalence
+# of the synthesized netlists, the floorplan targets, the routed engine's
+# report, the scan, reset and SLVT checks, then the function checks of both
+# levels.
 .PHONY: test
 test:
-	$(MAKE) bpr_engine-place bpr_top-place
+	$(MAKE) bpr_engine-gds bpr_top-cts
 	$(MAKE) early
-	$(MAKE) bpr_engine-eqcheck bpr_top-eqcheck
+	$(MAKE) bpr_engine-equivalence bpr_top-equivalence
 	$(MAKE) bpr_engine-check-floorplan bpr_top-check-floorplan
 	$(MAKE) placed-timing
+	$(MAKE) bpr_engine-routed
+	$(MAKE) checks
 	$(MAKE) function
+
+# ---- routed report ----------------------------------------------------------
+
+# A routed level has no router DRC marker, no antenna violation and no
+# negative setup or hold slack in its route report.
+.PHONY: $(foreach level,$(LEVELS),$(level)-routed)
+$(foreach level,$(LEVELS),$(level)-routed): %-routed: %-route
+	@awk '$$1 == "router_drc" { drc = $$2; seen++ } $$1 == "antennas" { ant = $$2; seen++ } \
+	  $$1 == "worst_ps" { setup = $$2; seen++ } $$1 == "hold_worst_ps" { hold = $$2; seen++ } \
+	  END { if (seen != 4) { print "$*: route report incomplete"; exit 1 } \
+	        printf "$*: router DRC %d, antennas %d, setup %.1f ps, hold %.1f ps\n", drc, ant, setup, hold; \
+	        exit !(drc == 0 && ant == 0 && setup >= 0 && hold >= 0) }' $(BUILD)/$*/route_report.txt

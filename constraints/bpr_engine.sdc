@@ -20,6 +20,11 @@ set_clock_uncertainty -hold  8.0  [get_clocks clk]
 # paths also get hold repair.
 if {![info exists flow_scan_en_free] || !$flow_scan_en_free} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Left free, scan_en would be held to the functional period across its
+  # whole buffer tree. It changes only while the clocks stand, and shift mode
+  # times it at 10 ns, so only its hold is kept here.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # ---- drivers and loads ------------------------------------------------------

@@ -20,9 +20,9 @@ if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
   source $::env(FLOW_HOOKS)
 }
 
-proc flow_hook {name} {
+proc flow_hook {name args} {
   if {[info commands hook_$name] ne ""} {
-    hook_$name
+    hook_$name {*}$args
   }
 }
 
@@ -53,8 +53,14 @@ proc flow_um2 {area} {
 set flow_kit_corners   {ss SS tt TT ff FF}
 set flow_stage_corners {ss ff}
 
+# The top's floorplan and placement time both levels with ideal clocks, so
+# they read the engine's views written with its own tree ideal as well. Read
+# with ideal clocks, the views of the built tree took each input of the
+# engine for about 380 ps later than it is. The clock tree stages read those.
+set flow_engine_clock propagated
+
 proc flow_read_liberty {{corners ""}} {
-  global flow_level flow_kit_corners flow_stage_corners flow_engine_build
+  global flow_level flow_kit_corners flow_stage_corners flow_engine_build flow_engine_clock
   if {$corners eq ""} {
     set corners $flow_stage_corners
   }
@@ -68,7 +74,8 @@ proc flow_read_liberty {{corners ""}} {
       read_liberty -corner $corner $file
     }
     if {$flow_level eq "bpr_top"} {
-      read_liberty -corner $corner $flow_engine_build/bpr_engine_$corner.lib
+      set view [expr {$flow_engine_clock eq "ideal" ? "bpr_engine_ideal_$corner" : "bpr_engine_$corner"}]
+      read_liberty -corner $corner $flow_engine_build/$view.lib
     }
   }
 }
@@ -120,7 +127,20 @@ proc flow_setting {name} {
 
 proc flow_routing_layers {} {
   lassign [flow_setting signal_layers] bottom top
-  set_routing_layers -signal $bottom-$top
+  lassign [flow_setting clock_layers] clock_bottom clock_top
+  set_routing_layers -signal $bottom-$top -clock $clock_bottom-$clock_top
+}
+
+# Checks the routed design against the rules, writes the markers beside the
+# stage's files and returns their count.
+proc flow_check_routing {} {
+  global flow_build
+  set file $flow_build/route_check.rpt
+  drt::check_drc -output_file $file
+  set listing [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $listing]]
+  close $listing
+  return $count
 }
 
 # ---- cells ------------------------------------------------------------------
@@ -152,14 +172,16 @@ proc flow_save {stage} {
 
 # ---- reports ----------------------------------------------------------------
 
-# Cell count, areas, utilization and setup slack at the slow corner.
-proc flow_report {stage} {
+# Cell count, areas, utilization, setup slack at the slow corner, hold slack
+# at the fast one, and the stage's own figures as name and value pairs.
+proc flow_report {stage {figures {}}} {
   global flow_build flow_level
   set block [ord::get_db_block]
   set cells 0
   set cell_area 0.0
   set macro_area 0.0
   set taps 0
+  set fillers 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [flow_um2 [expr {[$master getWidth] * [$master getHeight]}]]
@@ -168,6 +190,8 @@ proc flow_report {stage} {
     } elseif {[$master getType] eq "CORE_WELLTAP"} {
       incr taps
       set cell_area [expr {$cell_area + $area}]
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+      incr fillers
     } else {
       incr cells
       set cell_area [expr {$cell_area + $area}]
@@ -178,6 +202,8 @@ proc flow_report {stage} {
   set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
   set wns [worst_slack -max]
   set tns [total_negative_slack -max]
+  set hold [worst_slack -min]
+  set hold_tns [total_negative_slack -min]
 
   set report [open $flow_build/${stage}_report.txt w]
   puts $report "level         $flow_level"
@@ -185,6 +211,7 @@ proc flow_report {stage} {
   puts $report [format "core_um       %.2f x %.2f" [flow_um [$core dx]] [flow_um [$core dy]]]
   puts $report "cells         $cells"
   puts $report "taps          $taps"
+  puts $report "fillers       $fillers"
   puts $report [format "cell_area_um2 %.1f" $cell_area]
   puts $report [format "macro_um2     %.1f" $macro_area]
   puts $report [format "core_um2      %.1f" $core_area]
@@ -192,6 +219,11 @@ proc flow_report {stage} {
   puts $report [format "worst_ps      %.1f" $wns]
   puts $report [format "wns_ps        %.1f" [expr {min(0.0, $wns)}]]
   puts $report [format "tns_ps        %.1f" $tns]
+  puts $report [format "hold_worst_ps %.1f" $hold]
+  puts $report [format "hold_tns_ps   %.1f" $hold_tns]
+  foreach {name value} $figures {
+    puts $report [format "%-13s %s" $name $value]
+  }
   close $report
 
   report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $flow_build/${stage}_paths.txt

@@ -87,26 +87,68 @@ proc fp_size {inst} {
   list [flow_um [$master getWidth]] [flow_um [$master getHeight]]
 }
 
-# Places a macro with its lower left corner at or below and left of x y, on
-# the site and row grid, and fixes it.
-proc fp_place {inst x y orient} {
+proc fp_gcd {a b} {
+  while {$b} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+
+# Steps in x and y, in microns from the die's origin, on which a macro's
+# signal pins meet the tracks of their layers. The router finds no way into a
+# pin that lies between tracks. Without such pins a step is the site's width
+# or the row's height.
+proc fp_grid {inst} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   lassign [fp_site] site_width row_height
-  lassign [fp_core] core_x core_y
-  set x [expr {$core_x + floor(($x - $core_x) / $site_width + 1e-6) * $site_width}]
-  set y [expr {$core_y + floor(($y - $core_y) / $row_height + 1e-6) * $row_height}]
+  set step_x [expr {round($site_width * $dbu)}]
+  set step_y 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set layer [$shape getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+          continue
+        }
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+          set pitch [$layer getPitchY]
+          set step_y [expr {$step_y ? $step_y * $pitch / [fp_gcd $step_y $pitch] : $pitch}]
+        } else {
+          set pitch [$layer getPitchX]
+          set step_x [expr {$step_x * $pitch / [fp_gcd $step_x $pitch]}]
+        }
+      }
+    }
+  }
+  if {!$step_y} {
+    set step_y [expr {round($row_height * $dbu)}]
+  }
+  list [expr {double($step_x) / $dbu}] [expr {double($step_y) / $dbu}]
+}
+
+# Places a macro with its lower left corner at or below and left of x y, on
+# its pin grid, and fixes it.
+proc fp_place {inst x y orient} {
+  lassign [fp_grid $inst] step_x step_y
+  set x [expr {floor($x / $step_x + 1e-6) * $step_x}]
+  set y [expr {floor($y / $step_y + 1e-6) * $step_y}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
 }
 
-# Stacks macros downwards from the top of the core, flush with one side.
-proc fp_stack_down {insts side orient} {
+# Stacks macros downwards from the top of the core, flush with one side, with
+# a gap between them.
+proc fp_stack_down {insts side orient gap} {
   lassign [fp_core] core_x core_y core_right core_top
   set top $core_top
   foreach inst $insts {
     lassign [fp_size $inst] width height
     set x [expr {$side eq "west" ? $core_x : $core_right - $width}]
     fp_place $inst $x [expr {$top - $height}] $orient
-    set top [flow_um [[$inst getBBox] yMin]]
+    set top [expr {[flow_um [[$inst getBBox] yMin]] - $gap}]
   }
 }
 
@@ -131,6 +173,58 @@ proc fp_pin_side {inst} {
     MY - R180 { return east }
   }
   error "floorplan: [$inst getName] is turned [$inst getOrient], whose pin edge is not west or east"
+}
+
+# ---- rows -------------------------------------------------------------------
+
+# Removes the parts of the rows that lie in a box, so that no cell, tap or end
+# cap can stand there.
+proc fp_cut_rows {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }] left bottom right top
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $bottom || [$box yMin] >= $top || [$box xMax] <= $left || [$box xMin] >= $right} {
+      continue
+    }
+    set site   [$row getSite]
+    set step   [$site getWidth]
+    set name   [$row getName]
+    set orient [$row getOrient]
+    set count  [$row getSiteCount]
+    lassign [$row getOrigin] origin_x origin_y
+    set west [expr {max(0, ($left - $origin_x) / $step)}]
+    set east [expr {min($count, ($right - $origin_x + $step - 1) / $step)}]
+    odb::dbRow_destroy $row
+    if {$west > 0} {
+      odb::dbRow_create $block ${name}_w $site $origin_x $origin_y $orient HORIZONTAL $west $step
+    }
+    if {$east < $count} {
+      odb::dbRow_create $block ${name}_e $site [expr {$origin_x + $east * $step}] $origin_y $orient HORIZONTAL \
+        [expr {$count - $east}] $step
+    }
+  }
+}
+
+# ---- fences -----------------------------------------------------------------
+
+# Holds the cells whose names match the pattern inside a box. Other cells may
+# stand there too. Returns the count.
+proc fp_fence {name pattern x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      $region addInst $inst
+      incr count
+    }
+  }
+  return $count
 }
 
 # ---- density ----------------------------------------------------------------

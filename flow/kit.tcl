@@ -18,6 +18,7 @@ set kit_lef_dir $kit_dir/lef
 # Synthesis and placement use LVT and RVT. SLVT is left to later repair.
 set kit_flavours {L R}
 set kit_site     asap7sc7p5t
+set kit_fillers  [concat {*}[lmap flavour $kit_flavours { list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }]]
 
 # ---- macros of each level ---------------------------------------------------
 
@@ -63,4 +64,22 @@ proc kit_cell_lef {{flavours ""}} {
 proc kit_macro_lef {level} {
   global kit_lef_dir kit_macros
   lmap macro $kit_macros($level) { file join $kit_lef_dir $macro.lef }
+}
+
+# ---- layout -----------------------------------------------------------------
+
+# The SRAM and register file models have no layout in the platform.
+set kit_empty_cells {fake(ram|regfile)\w*}
+
+proc kit_cell_gds {{flavours ""}} {
+  global kit_dir kit_flavours
+  if {$flavours eq ""} {
+    set flavours $kit_flavours
+  }
+  lmap flavour $flavours { file join $kit_dir gds asap7sc7p5t_28_${flavour}_220121a.gds }
+}
+
+proc kit_layer_map {} {
+  global kit_dir
+  return $kit_dir/KLayout/asap7.lyt
 }

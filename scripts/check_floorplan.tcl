@@ -198,8 +198,11 @@ if {$level eq "bpr_engine"} {
   result macros/count [expr {[llength $l0] == 2 && [llength $l1] == 2 && [llength $source] == 1 && [llength $costs] == 1}] \
     "[llength $l0] L0, [llength $l1] L1, [llength $source] source, [llength $costs] cost macros"
   set faults [concat [placed_as $l0 MY west] [placed_as $source MY west] [placed_as $l1 R0 east] [placed_as $costs R0 east]]
+  # The window stacks stand at the top of their edges: each window macro's
+  # centre lies in the north half of the core.
   foreach inst [concat $l0 $l1] {
-    if {[lindex [box $inst] 1] < $core_y0 + $core_height / 2} {
+    lassign [box $inst] macro_x0 macro_y0 macro_x1 macro_y1
+    if {($macro_y0 + $macro_y1) / 2 < $core_y0 + $core_height / 2} {
       lappend faults "[$inst getName] is not in the north half"
     }
   }

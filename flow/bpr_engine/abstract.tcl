@@ -8,20 +8,29 @@ source flow/common.tcl
 # Each corner's view is written in a session of its own: with both loaded,
 # the fast view would take the slow clock-to-output and hide hold misses at
 # the top. The constraints leave out the port drivers, which the model would
-# otherwise count into every arc.
+# otherwise count into every arc. The routed engine's extracted wires go into
+# every view, and its clock tree into all but those for the top's placement,
+# which keep the clock ideal.
 set corner $::env(VIEW_CORNER)
+set clock  $::env(VIEW_CLOCK)
 set port_drivers 0
+if {$clock eq "propagated"} {
+  set ::clock_tree_built 1
+  set name bpr_engine_$corner
+} else {
+  set name bpr_engine_ideal_$corner
+}
 
-flow_read_stage place $corner
+flow_read_stage final $corner
 flow_constraints
-estimate_parasitics -placement
+read_spef $flow_build/final.spef
 
 # ---- timing view ------------------------------------------------------------
 
-write_timing_model -corner $corner -library_name bpr_engine_$corner $flow_build/bpr_engine_$corner.lib
+write_timing_model -corner $corner -library_name $name $flow_build/$name.lib
 
 # The abstract and the feed points come from the slow session alone.
-if {$corner ne "ss"} {
+if {$corner ne "ss" || $clock ne "propagated"} {
   exit
 }
 

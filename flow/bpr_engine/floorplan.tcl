@@ -52,8 +52,11 @@ fp_expect $window_l1 2 "L1 window macros"
 fp_expect $source    1 "source tile"
 fp_expect $costs     1 "cost buffer"
 
-fp_stack_down $window_l0 west MY
-fp_stack_down $window_l1 east R0
+# Pins next to the lower corner of a macro find no way out where the next
+# macro abuts it, so the stacks leave 1 um between them.
+set stack_gap 1.0
+fp_stack_down $window_l0 west MY $stack_gap
+fp_stack_down $window_l1 east R0 $stack_gap
 fp_place_corner [lindex $source 0] south west MY
 fp_place_corner [lindex $costs 0]  south east R0
 

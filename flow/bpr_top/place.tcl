@@ -9,6 +9,9 @@ source flow/floorplan_util.tcl
 
 # ---- design -----------------------------------------------------------------
 
+# The top is placed with ideal clocks, so it reads the engine's views
+# written with the engine's own tree ideal as well.
+set flow_engine_clock ideal
 flow_read_stage floorplan
 flow_constraints
 flow_dont_use

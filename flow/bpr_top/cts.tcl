@@ -1,0 +1,62 @@
+# ----------------------------------------------------------------------------
+# cts.tcl
+# Top clock trees, hold and setup repair
+# ----------------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/clock_tree.tcl
+
+# ---- design -----------------------------------------------------------------
+
+# scan_en stays free from here on, so that hold repair also covers the shift
+# paths into SI and SE.
+set flow_scan_en_free 1
+
+flow_read_stage place
+flow_constraints
+flow_dont_use
+flow_routing_layers
+
+# The platform prices clock wires at 51 ohm/um, while M5 has 19.
+set_wire_rc -clock -layer M5
+
+# ---- clock trees ------------------------------------------------------------
+
+# Each engine's clock pin is a sink whose latency is the engine's own tree,
+# as its timing view gives it, so that the registers of both levels meet. The
+# SRAM clock pins hang on the register tree. pclk reaches only the APB
+# registers in the south band.
+#
+# Every level of the tree gets the wider spacing of a non-default rule, and
+# its trunks stay on the upper clock layers. The lower resistance shortens the
+# latency, whose 5% derates count in full against every port budget.
+#
+# A second build, which starts from the first, reached the engines about
+# 85 ps sooner at the slow corner, so the trees are built twice.
+foreach pass {1 2} {
+  clock_tree_synthesis -max_skew [flow_setting clock_skew] -apply_ndr full
+}
+flow_hook after_clock_tree [flow_setting clock_skew]
+estimate_parasitics -placement
+ct_check_macro_sinks clk [flow_setting macro_sink_window] [list bpr_engine $flow_engine_build/bpr_engine_ss.lib]
+
+# ---- port budgets -----------------------------------------------------------
+
+# The port delays count from the registers' mean arrival once the trees stand.
+set ::clock_tree_built 1
+flow_constraints
+
+# ---- repair -----------------------------------------------------------------
+
+estimate_parasitics -placement
+flow_step repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin [flow_setting hold_margin]
+detailed_placement
+check_placement
+
+# ---- save -------------------------------------------------------------------
+
+estimate_parasitics -placement
+flow_save cts
+flow_report cts [concat [ct_figures clk] [ct_figures pclk]]

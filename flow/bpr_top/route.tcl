@@ -1,0 +1,67 @@
+# ----------------------------------------------------------------------------
+# route.tcl
+# Top global and detailed routing, fill and extraction
+# ----------------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/clock_tree.tcl
+
+# ---- design -----------------------------------------------------------------
+
+set flow_scan_en_free 1
+set ::clock_tree_built 1
+
+flow_read_stage cts
+flow_constraints
+flow_dont_use
+flow_routing_layers
+
+# ---- global route -----------------------------------------------------------
+
+# global_route stops with an error where overflow is left.
+global_route -congestion_report_file $flow_build/congestion.rpt
+estimate_parasitics -global_routing
+
+# ---- repair -----------------------------------------------------------------
+
+global_route -start_incremental
+flow_step repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin [flow_setting hold_margin]
+detailed_placement
+global_route -end_incremental
+check_placement
+
+# ---- antennas ---------------------------------------------------------------
+
+# ASAP7 has no antenna rules and no diode cell, so the check has nothing to
+# repair. It stays so that a changed technology file is noticed.
+set antennas [check_antennas]
+if {$antennas > 0} {
+  error "route: $antennas antenna violations on the global routes"
+}
+
+# ---- detailed route ---------------------------------------------------------
+
+detailed_route -output_drc $flow_build/route_drc.rpt -verbose 1
+flow_hook after_detailed_route
+
+# ---- fill -------------------------------------------------------------------
+
+filler_placement $kit_fillers
+global_connect
+check_placement
+set violations [flow_check_routing]
+
+# ---- save -------------------------------------------------------------------
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+flow_save final
+
+# ---- parasitics -------------------------------------------------------------
+
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $flow_build/final.spef
+read_spef $flow_build/final.spef
+flow_report route [concat [list antennas $antennas router_drc $violations] [ct_figures clk] [ct_figures pclk]]

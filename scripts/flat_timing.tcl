@@ -1,0 +1,485 @@
+# ----------------------------------------------------------------------------
+# flat_timing.tcl
+# Flat timing of the top with its engines
+# ----------------------------------------------------------------------------
+
+# Inputs come from the environment: FLAT_TOP_NETLIST, FLAT_ENGINE_NETLIST,
+# FLAT_TOP_SPEF, FLAT_ENGINE_SPEF, FLAT_PENDING, FLAT_RESULT and
+# FLAT_REPORT_DIR.
+
+source flow/kit.tcl
+
+set flat_start [clock milliseconds]
+
+# ---- settings ---------------------------------------------------------------
+
+set flat_top     bpr_top
+set flat_engine  bpr_engine
+set flat_engines {u_engine0 u_engine1 u_engine2 u_engine3}
+set flat_modes   {func constraints/bpr_top.sdc shift constraints/bpr_top.shift.sdc}
+set flat_corners {ss SS ff FF}
+set flat_paths   5
+set flat_clock   clk
+set flat_plan_ps 30.0
+
+# Cells without a timing view that the netlists carry for the layout alone.
+set flat_physical {FILLER* TAPCELL*}
+
+# The top's constraints derate only its own macros. The engine's SRAM and
+# register file have a typical view only too, so they get the same doubled
+# derate as in the engine's constraints.
+set flat_macro_early 0.90
+set flat_macro_late  1.10
+
+# ---- helpers ----------------------------------------------------------------
+
+proc flat_env {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "$name is not set"
+  }
+  return $::env($name)
+}
+
+proc flat_seconds {} {
+  expr {([clock milliseconds] - $::flat_start) / 1000.0}
+}
+
+proc flat_ps {value} {
+  format %.1f $value
+}
+
+# The design that a SPEF file describes, from its header.
+proc flat_spef_design {file} {
+  set channel [open $file]
+  set design ""
+  for {set line 0} {$line < 40 && [gets $channel text] >= 0} {incr line} {
+    if {[regexp {^\*DESIGN\s+"([^"]*)"} $text -> design]} {
+      break
+    }
+  }
+  close $channel
+  return $design
+}
+
+# Rows of the project's own, keyed without a colon, that name a flat item.
+proc flat_pending_rows {file} {
+  set rows {}
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set key [lindex [split $line] 0]
+    if {[string first : $key] < 0 && [string match flat_timing/* $key]} {
+      lappend rows $key [string trim [string range $line [string length $key] end]]
+    }
+  }
+  close $channel
+  return $rows
+}
+
+# Paths of a report_checks summary: slack, startpoint and endpoint.
+proc flat_summary {args} {
+  with_output_to_variable text {
+    report_checks {*}$args -format summary -sort_by_slack -no_line_splits -digits 1
+  }
+  set paths {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+\(\S+\)\s+(\S+)\s+\(\S+\)\s+(-?[0-9.]+)$} $line -> from to slack]} {
+      lappend paths [list $slack $from $to]
+    } elseif {[string trim $line] ne "" && ![regexp {^(Startpoint\s|-+$|No paths)} $line]} {
+      error "unread line of a path summary: $line"
+    }
+  }
+  return [lsort -real -index 0 $paths]
+}
+
+proc flat_worst {paths} {
+  if {![llength $paths]} {
+    return "-"
+  }
+  flat_ps [lindex $paths 0 0]
+}
+
+# ---- inputs -----------------------------------------------------------------
+
+proc flat_inputs {} {
+  global flat_top flat_engine
+  set inputs [dict create]
+  foreach {name key} {FLAT_TOP_NETLIST top_netlist FLAT_ENGINE_NETLIST engine_netlist FLAT_TOP_SPEF top_spef
+                      FLAT_ENGINE_SPEF engine_spef FLAT_PENDING pending} {
+    set file [flat_env $name]
+    if {![file isfile $file]} {
+      error "$name names $file, which is missing"
+    }
+    dict set inputs $key $file
+  }
+  foreach {key design} [list top_spef $flat_top engine_spef $flat_engine] {
+    set found [flat_spef_design [dict get $inputs $key]]
+    if {$found ne $design} {
+      error "[dict get $inputs $key] describes '$found', not $design"
+    }
+  }
+  return $inputs
+}
+
+# ---- design -----------------------------------------------------------------
+
+proc flat_read_views {inputs} {
+  global flat_corners flat_top flat_engine
+  define_corners {*}[dict keys $flat_corners]
+  foreach {corner kit_corner} $flat_corners {
+    foreach file [concat [kit_liberty $kit_corner {L R SL}] [kit_macro_liberty $flat_engine] [kit_macro_liberty $flat_top]] {
+      read_liberty -corner $corner $file
+    }
+  }
+  read_verilog [dict get $inputs engine_netlist]
+  read_verilog [dict get $inputs top_netlist]
+}
+
+# Links the top with every engine as its own netlist. Anything else without
+# a timing view fails the run.
+proc flat_link {} {
+  global flat_top flat_engine flat_engines flat_physical
+  if {![link_design -hier $flat_top]} {
+    error "$flat_top could not be linked"
+  }
+
+  foreach engine $flat_engines {
+    set cell [get_cells -quiet $engine]
+    if {$cell eq ""} {
+      error "the top netlist has no $engine"
+    }
+    if {[get_property $cell ref_name] ne $flat_engine || ![get_property $cell is_hierarchical]} {
+      error "$engine is not linked to a netlist of $flat_engine"
+    }
+  }
+
+  set references [dict create]
+  set leaves 0
+  foreach cell [get_cells -hierarchical *] {
+    set reference [get_property $cell ref_name]
+    if {![dict exists $references $reference]} {
+      dict set references $reference [expr {[get_property $cell is_hierarchical] ? "module" : "leaf"}]
+    }
+    if {[dict get $references $reference] eq "module"} {
+      if {[get_full_name $cell] ni $flat_engines} {
+        error "[get_full_name $cell] ($reference) is a module where none is expected"
+      }
+      continue
+    }
+    set physical 0
+    foreach pattern $flat_physical {
+      if {[string match $pattern $reference]} {
+        set physical 1
+      }
+    }
+    if {$physical} {
+      continue
+    }
+    if {[get_lib_cells -quiet */$reference] eq ""} {
+      error "[get_full_name $cell] ($reference) has neither a netlist nor a timing view"
+    }
+    incr leaves
+  }
+  return $leaves
+}
+
+# Reads the top's parasitics and the engine's once for each instance, and
+# fails where a driver with a load is left without them. Drivers of nets with
+# no load have nothing to annotate.
+proc flat_parasitics {inputs} {
+  global flat_engines
+  read_spef [dict get $inputs top_spef]
+  foreach engine $flat_engines {
+    read_spef -path $engine [dict get $inputs engine_spef]
+  }
+
+  with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+  if {![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+    error "no count of partly annotated drivers in:\n$text"
+  }
+  set unannotated {}
+  set unloaded 0
+  foreach line [lrange [split $text \n] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+      continue
+    }
+    set driver [get_pins -quiet $name]
+    if {$driver eq ""} {
+      set driver [get_ports -quiet $name]
+    }
+    if {$driver eq ""} {
+      error "unannotated driver $name is in neither the pins nor the ports"
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    set loads 0
+    if {$net ne ""} {
+      foreach pin [get_pins -quiet -of_objects $net] {
+        if {[get_full_name $pin] ne $name} {
+          incr loads
+        }
+      }
+      foreach port [get_ports -quiet -of_objects $net] {
+        if {[get_property $port direction] ne "input"} {
+          incr loads
+        }
+      }
+    }
+    if {$loads} {
+      lappend unannotated $name
+    } else {
+      incr unloaded
+    }
+  }
+  list [llength $unannotated] $partial $unloaded [lrange $unannotated 0 9]
+}
+
+proc flat_constraints {sdc} {
+  global flat_engine flat_macro_early flat_macro_late
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  foreach macro [kit_macro_liberty $flat_engine] {
+    set cells [get_lib_cells */[file rootname [file tail $macro]]]
+    set_timing_derate -early $flat_macro_early -cell_delay $cells
+    set_timing_derate -late  $flat_macro_late  -cell_delay $cells
+  }
+}
+
+# ---- figures ----------------------------------------------------------------
+
+# The data pins of the engines' boundary. Clock pins carry no data path.
+proc flat_boundary_pins {} {
+  global flat_engines
+  set pins {}
+  foreach engine $flat_engines {
+    foreach pin [get_pins $engine/*] {
+      if {![llength [get_property $pin clocks]]} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+proc flat_engine_registers {} {
+  global flat_engines
+  set registers {}
+  foreach cell [all_registers -cells] {
+    foreach engine $flat_engines {
+      if {[string match $engine/* [get_full_name $cell]]} {
+        lappend registers $cell
+        break
+      }
+    }
+  }
+  return $registers
+}
+
+# Clock arrival at each edge-triggered register, midway between early and
+# late, grouped by level and engine. SRAM clock pins are left out, as they
+# hang on the register tree without being balanced to it.
+proc flat_clock_arrivals {} {
+  global flat_clock flat_corners flat_engines
+  set arrivals [dict create]
+  foreach pin [all_registers -clock_pins -rise_clock $flat_clock -edge_triggered] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro]} {
+      continue
+    }
+    set group top
+    foreach engine $flat_engines {
+      if {[string match $engine/* [get_full_name $pin]]} {
+        set group $engine
+        break
+      }
+    }
+    foreach corner [dict keys $flat_corners] {
+      with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+      if {![regexp "\\($flat_clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+        error "no rising arrival of $flat_clock at [get_full_name $pin] in:\n$text"
+      }
+      dict lappend arrivals $corner,$group [expr {($early + $late) / 2.0}]
+    }
+  }
+  return $arrivals
+}
+
+# ---- run --------------------------------------------------------------------
+
+set flat_rows     {}
+set flat_crossing {}
+set flat_failures {}
+set flat_facts    [dict create]
+
+proc flat_run {} {
+  global flat_modes flat_corners flat_paths flat_rows flat_crossing flat_failures flat_facts
+
+  set inputs [flat_inputs]
+  dict set flat_facts inputs $inputs
+  set covered [dict create]
+  set pending [flat_pending_rows [dict get $inputs pending]]
+  flat_read_views $inputs
+
+  foreach {mode sdc} $flat_modes {
+    dict set flat_facts leaves [flat_link]
+    lassign [flat_parasitics $inputs] unannotated partial unloaded examples
+    dict set flat_facts parasitics "$unannotated loaded drivers unannotated, $partial partly annotated,\
+      $unloaded drivers without load left out"
+    if {$unannotated || $partial} {
+      lappend flat_failures "$mode: $unannotated loaded drivers without parasitics and $partial only partly annotated\
+        ([join $examples {, }])"
+    }
+    flat_constraints $sdc
+    puts "flat_timing: $mode linked, annotated and constrained at [flat_seconds] s"
+
+    set boundary [flat_boundary_pins]
+    set registers [flat_engine_registers]
+    foreach {check side} {setup max hold min} {
+      foreach corner [dict keys $flat_corners] {
+        set worst [worst_slack -$side -scene $corner]
+        set tns [total_negative_slack -$side -scene $corner]
+        set crossing [flat_summary -through $boundary -path_delay $side -scenes $corner -group_path_count $flat_paths]
+        set inside [flat_summary -from $registers -to $registers -path_delay $side -scenes $corner -group_path_count 1]
+        set item flat_timing/$check/$mode/$corner
+
+        set result PASS
+        if {$worst < 0.0} {
+          set result FAIL
+          foreach {key reason} $pending {
+            if {[string match $key $item]} {
+              set result "pending ($key)"
+              dict set covered $key 1
+            }
+          }
+          if {$result eq "FAIL"} {
+            lappend flat_failures "$item: worst slack [flat_ps $worst] ps"
+          }
+        }
+        lappend flat_rows [list $mode $corner $check [flat_ps [expr {min(0.0, $worst)}]] [flat_ps $tns] [flat_ps $worst] \
+                             [flat_worst $crossing] [flat_worst $inside] $result]
+        foreach path [lrange $crossing 0 [expr {$flat_paths - 1}]] {
+          lappend flat_crossing [concat [list $mode $corner $check] $path]
+        }
+      }
+    }
+
+    set paths_file [file join [flat_env FLAT_REPORT_DIR] paths_$mode.txt]
+    report_checks -through $boundary -path_delay max -scenes ss -group_path_count $flat_paths -fields {slew cap fanout} \
+      -digits 1 > $paths_file
+    report_checks -through $boundary -path_delay min -scenes ff -group_path_count $flat_paths -fields {slew cap fanout} \
+      -digits 1 >> $paths_file
+
+    # The tree is the same in both modes, so its arrivals are taken once.
+    if {$mode eq "func"} {
+      dict set flat_facts arrivals [flat_clock_arrivals]
+    }
+    puts "flat_timing: $mode timed at [flat_seconds] s"
+  }
+
+  foreach {key reason} $pending {
+    if {![dict exists $covered $key]} {
+      lappend flat_failures "pending row $key covers no failing item, so it must be removed"
+    }
+  }
+}
+
+# ---- result -----------------------------------------------------------------
+
+proc flat_write {message} {
+  global flat_rows flat_crossing flat_failures flat_facts flat_engines flat_corners flat_clock flat_plan_ps flat_top
+
+  set result [open [flat_env FLAT_RESULT] w]
+  puts $result "design       $flat_top with [llength $flat_engines] engines as netlists ([join $flat_engines {, }])"
+  if {[dict exists $flat_facts inputs]} {
+    set inputs [dict get $flat_facts inputs]
+    puts $result "top          [dict get $inputs top_netlist], [dict get $inputs top_spef]"
+    puts $result "engine       [dict get $inputs engine_netlist], [dict get $inputs engine_spef]"
+  }
+  if {[dict exists $flat_facts leaves]} {
+    puts $result "cells        [dict get $flat_facts leaves] with a timing view"
+  }
+  if {[dict exists $flat_facts parasitics]} {
+    puts $result "parasitics   [dict get $flat_facts parasitics]"
+  }
+  puts $result [format "run time     %.0f s" [flat_seconds]]
+
+  if {[llength $flat_rows]} {
+    puts $result ""
+    puts $result "Slack is in ps. Crossing paths pass an engine's boundary, and inside paths run between registers of one"
+    puts $result "engine."
+    puts $result ""
+    puts $result [format "%-6s %-6s %-5s %8s %10s %8s %9s %7s  %s" mode corner check wns tns worst crossing inside result]
+    foreach row $flat_rows {
+      puts $result [format "%-6s %-6s %-5s %8s %10s %8s %9s %7s  %s" {*}$row]
+    }
+  }
+
+  if {[llength $flat_crossing]} {
+    puts $result ""
+    puts $result "Worst paths across the engine boundary, $::flat_paths for each mode, corner and check:"
+    puts $result ""
+    puts $result [format "%-6s %-6s %-5s %8s  %-48s %s" mode corner check slack startpoint endpoint]
+    foreach path $flat_crossing {
+      lassign $path mode corner check slack from to
+      puts $result [format "%-6s %-6s %-5s %8s  %-48s %s" $mode $corner $check [flat_ps $slack] $from $to]
+    }
+  }
+
+  if {[dict exists $flat_facts arrivals]} {
+    set arrivals [dict get $flat_facts arrivals]
+    puts $result ""
+    puts $result "Arrival of $flat_clock at the registers in ps, midway between early and late. The gap is a group's mean less"
+    puts $result "the top's. Port budgets here count from the mean of both levels, so their gap is how far the port paths"
+    puts $result "move against the top's own timing."
+    puts $result ""
+    puts $result [format "%-6s %-10s %9s %8s %8s %8s %8s %8s" corner group registers mean min max spread gap]
+    foreach corner [dict keys $flat_corners] {
+      set all {}
+      set top_times [dict get $arrivals $corner,top]
+      set top_mean [expr {[tcl::mathop::+ {*}$top_times] / [llength $top_times]}]
+      foreach group [concat top $flat_engines] {
+        set times [dict get $arrivals $corner,$group]
+        set all [concat $all $times]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set low [tcl::mathfunc::min {*}$times]
+        set high [tcl::mathfunc::max {*}$times]
+        set gap [expr {$mean - $top_mean}]
+        puts $result [format "%-6s %-10s %9d %8.1f %8.1f %8.1f %8.1f %8.1f" $corner $group [llength $times] $mean $low $high \
+                        [expr {$high - $low}] $gap]
+      }
+      set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+      set low [tcl::mathfunc::min {*}$all]
+      set high [tcl::mathfunc::max {*}$all]
+      puts $result [format "%-6s %-10s %9d %8.1f %8.1f %8.1f %8.1f %8.1f" $corner both [llength $all] $mean $low $high \
+                      [expr {$high - $low}] [expr {$mean - $top_mean}]]
+    }
+    puts $result ""
+    puts $result "The plan keeps the engines' registers within about [flat_ps $flat_plan_ps] ps of the top's."
+    puts $result "This is reported, not judged."
+  }
+
+  puts $result ""
+  if {$message ne ""} {
+    puts $result "error        $message"
+  }
+  foreach failure $flat_failures {
+    puts $result "failure      $failure"
+  }
+  puts $result "result       [expr {$message eq "" && ![llength $flat_failures] ? "PASS" : "FAIL"}]"
+  close $result
+}
+
+if {[catch {flat_run} outcome]} {
+  puts $::errorInfo
+  flat_write $outcome
+  error "flat_timing: $outcome"
+}
+flat_write ""
+if {[llength $flat_failures]} {
+  error "flat_timing: [llength $flat_failures] failures, see [flat_env FLAT_RESULT]"
+}
+puts "flat_timing: PASS in [format %.0f [flat_seconds]] s, see [flat_env FLAT_RESULT]"
