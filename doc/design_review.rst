@@ -76,12 +76,14 @@ the test or run that covers it. Bench runs are named as ``bench:RUN``.
                    scored against an older CTU's source.
    S2    high      The first synchronizer stage, which can be       A third stage: the second closes the ports and the   reset assertions; not shown by RTL
                    metastable, closed the ports while the second    third resets the logic; nothing but the second       simulation, which never goes metastable,
-                   reset the logic, so one port could accept a      reads the first.                                     so the synchronizer structure is held by the
-                   transfer during reset.                                                                                sign-off crossings check
+                   reset the logic, so one port could accept a      reads the first. Every port also stays closed while  so the synchronizer structure is held by the
+                   transfer during reset.                           the third stage is asserted, since a one-cycle       sign-off crossings check; ``bench:reset_core``
+                                                                    reset reopened ports from stale state.               sweeps one-cycle resets
    S3    high      The core's copy after ``rst_n`` could capture    The core fetches by its own request and              ``bench:config_reset`` (commit as ``rst_n``
                    a shadow that a commit was changing.             acknowledge, during which no commit starts.          ends, at five offsets)
    S4    medium    ``presetn`` during a commit waiting for its bank The second stage clears the request one ``pclk``     ``bench:config`` (``presetn`` with a commit
                    could let the core copy a cleared shadow.        cycle before the third resets the shadow.            waiting behind result back-pressure)
    S5    medium    A lowest-index picker queued a candidate         The dispatcher picks an idle engine with an empty    end-to-end trip assertion from acceptance
-                   behind a busy engine while others were free.     slot before a busy one.                              to first read whenever an engine is free
+                   behind a busy engine while others were free.     slot before a busy one.                              to first read whenever an engine is free;
+                                                                                                                         ``bench:dispatch``
    ====  ========  ===============================================  ===================================================  ============================================

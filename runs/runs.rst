@@ -11,9 +11,9 @@ Baldock-BPR Runs
 ===========
 
 Every run below is at full size, at SS with scan flops, clock gates, 5%
-derates and the uncertainty, with ideal clocks (no clock tree yet). Hold,
-overflow and DRC columns stay empty until the clock tree and routing stages
-exist. Area is the placed standard-cell area without macros.
+derates and the uncertainty. Placement rows have ideal clocks and no hold
+figure; route and sign-off rows have the built tree, hold at FF and
+extracted parasitics. Area is the standard-cell area without macros.
 
 .. table:: Runs
 
@@ -26,8 +26,16 @@ exist. Area is the placed standard-cell area without macros.
    top-place-1           bpr_top     place    -160.9       -9,181   --      --        --   5,041       top_placement.rst
    top-place-n2          bpr_top     place    -82.1        -3,334   --      --        --   --          top_placement.rst
    top-place-stitch      bpr_top     place    0.0 (+27.8)  0        --      --        --   5,180       top_placement.rst
+   top-place-reset-fix   bpr_top     place    -38.1        -871     --      --        --   --          README, open items
+   top-place-push-copy   bpr_top     place    -202.2       --       --      --        --   --          README, open items
+   top-cts-1             bpr_top     cts      -78.0        -8,222   -9.8    --        --   --          README, open items
+   engine-route-1        bpr_engine  route    0.0 (+11.6)  0        +5.1    0         0    9,948       engine_signoff.rst
+   engine-signoff-1      bpr_engine  signoff  +15.7        0        +2.5    0         0    9,867       engine_signoff.rst
+   top-route-1           bpr_top     groute   --           --       --      5% die    --   --          README, open items
    ====================  ==========  =======  ===========  =======  ======  ========  ===  ==========  ======================
 
 A WNS of 0.0 means that no endpoint fails; the worst slack follows in
-parentheses. The last row of each level is the current one, from commit
-``e17ecbc``.
+parentheses. The placement rows come from commit ``e17ecbc``; the engine's
+route and sign-off rows from its layout at commit ``3a0247e`` with the clock
+tree and routing stages that follow it. The top's global routing stopped with
+5% of the die over capacity (GRT-0116), so it has no routed row.

@@ -57,3 +57,23 @@ Seeds 2, 3 and 4 of the final flow gave +31.7, +30.7 and +26.4 ps.
 Hold, clock tree and routing were not run. Small netlist changes move the
 result by 30 to 60 ps. The cand_ready cells are moved by a scripted search,
 not by the placer.
+
+4 Later Runs
+============
+
+Two changes since then moved the top's placed timing: every top port
+register is now held closed while either reset stage is asserted (a
+correctness fix found by the bench), and the top reads engine views written
+from the routed engine. The placement of commit ``3a0247e`` with the clock
+tree and routing flow gave -38.1 ps, 1.1 ps beyond the target, on the path
+below, which is listed in ``signoff/pending``.
+
+.. code-block:: text
+
+   u_cand.accepted_data[62] -> u_dispatch.record_push     -38.1 ps
+   window check, 15 levels, then a 19.5 fF wire (125 ps slew at D)
+
+A copy of the push register for the queue, meant to shorten that wire, gave
+-202.2 ps on the same flow and was not kept. The cause of the larger miss was
+not read out, for lack of time; the top's placement is known to move by tens
+of picoseconds on small netlist changes.

@@ -53,3 +53,10 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the plain flops after the floorplan and are stitched into 8 chains after the first placement; the RTL leaves scan_in unread and ties scan_out low"
+
+# ---- structure --------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["desc_data[68]"]
+reason = "the descriptor carries the block's configuration bank for the record; the engine takes its weights from the descriptor and has no use for the bank"
