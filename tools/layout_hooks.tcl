@@ -33,7 +33,16 @@ proc hook_upper_layer_nets {nets layers} {
 
 # Evens out the standing trees within the skew limit. The tree builder left
 # the engines' clock pins of the top up to 36 ps off the registers' mean,
-# counting the engines' own trees, and this brought them within 30 ps.
+# counting the engines' own trees, and this brought most of them within 30 ps.
 proc hook_after_clock_tree {skew} {
   repair_clock_tree -max_skew $skew
+}
+
+# ---- detailed route ---------------------------------------------------------
+
+# Mends the markers that the router leaves, in small windows around each.
+# At the top it cleared none of the seven that the first routing left, and
+# none were left after the marked nets were routed again.
+proc hook_after_detailed_route {} {
+  finish_route
 }
