@@ -86,14 +86,13 @@ proc ct_block_insertion {liberty pin slew} {
 
 # ---- macro sinks ------------------------------------------------------------
 
-# Holds the clock pins of the SRAMs and hardened blocks to the registers' mean
-# arrival at the slow corner. views maps a block's master to its slow timing
-# view, whose clock tree delay counts with the pin. Returns the largest
-# offset.
-proc ct_check_macro_sinks {clock window {views {}}} {
+# Offset of each clock pin of the SRAMs and hardened blocks from the
+# registers' mean arrival at the slow corner, as a dict by pin. views maps a
+# block's master to its slow timing view, whose clock tree delay counts with
+# the pin.
+proc ct_macro_offsets {clock {views {}}} {
   set mean [ct_mean [dict values [ct_register_arrivals $clock ss]]]
-  set worst 0.0
-  set failed {}
+  set offsets {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {![[$inst getMaster] isBlock]} {
@@ -108,18 +107,58 @@ proc ct_check_macro_sinks {clock window {views {}}} {
       set offset [expr {[ct_arrival $clock $pin ss] + $inside - $mean}]
       puts [format "clock tree: %-40s %7.1f ps inside, %7.1f ps from the registers' mean" \
         [get_full_name $pin] $inside $offset]
-      if {abs($offset) > abs($worst)} {
-        set worst $offset
-      }
-      if {abs($offset) > $window} {
-        lappend failed [get_full_name $pin]
-      }
+      dict set offsets [get_full_name $pin] $offset
+    }
+  }
+  return $offsets
+}
+
+# Fails where a macro clock pin lies further than the window from the
+# registers' mean. Returns the largest offset.
+proc ct_check_macro_sinks {clock window {views {}}} {
+  set worst 0.0
+  set failed {}
+  dict for {pin offset} [ct_macro_offsets $clock $views] {
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+    if {abs($offset) > $window} {
+      lappend failed $pin
     }
   }
   if {[llength $failed]} {
     error "clock tree: [llength $failed] macro clock pins lie over $window ps from the registers' mean: [lrange $failed 0 9]"
   }
   return $worst
+}
+
+# ---- block sinks ------------------------------------------------------------
+
+# The first output or input pin of an instance or net.
+proc ct_iterm {object output} {
+  foreach iterm [$object getITerms] {
+    if {$output ? [$iterm isOutputSignal] : [$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  error "clock tree: [$object getName] has no [expr {$output ? "output" : "input"}]"
+}
+
+# Moves a hardened block's clock pin one level up the tree, onto the input net
+# of its leaf buffer, which goes if nothing else hangs on it.
+proc ct_hoist_sink {instance pin} {
+  set block    [ord::get_db_block]
+  set sink     [[$block findInst $instance] findITerm $pin]
+  set leaf_net [$sink getNet]
+  set leaf     [[ct_iterm $leaf_net 1] getInst]
+  set parent   [[ct_iterm $leaf 0] getNet]
+  $sink disconnect
+  $sink connect $parent
+  if {[llength [$leaf_net getITerms]] == 1} {
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $leaf_net
+  }
+  puts "clock tree: $instance/$pin now hangs on [$parent getName]"
 }
 
 # ---- figures ----------------------------------------------------------------

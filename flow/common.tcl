@@ -117,12 +117,23 @@ proc flow_constraints {{mode func}} {
   set suffix [expr {$mode eq "func" ? "" : ".$mode"}]
   read_sdc constraints/$flow_level$suffix.sdc
   source $kit_dir/setRC.tcl
+  flow_wire_estimates
   flow_hook after_constraints
 }
 
 proc flow_setting {name} {
   global setting flow_level
   return $setting($flow_level.$name)
+}
+
+# The platform prices every signal wire at the mean of the lower layers. The
+# top's wires are long and mostly run higher up, so they are priced from the
+# layers that its setting names.
+proc flow_wire_estimates {} {
+  global setting flow_level
+  if {[info exists setting($flow_level.signal_wire_layers)]} {
+    set_wire_rc -signal -layers $setting($flow_level.signal_wire_layers)
+  }
 }
 
 proc flow_routing_layers {} {

@@ -207,26 +207,6 @@ proc fp_cut_rows {x0 y0 x1 y1} {
   }
 }
 
-# ---- fences -----------------------------------------------------------------
-
-# Holds the cells whose names match the pattern inside a box. Other cells may
-# stand there too. Returns the count.
-proc fp_fence {name pattern x0 y0 x1 y1} {
-  set block [ord::get_db_block]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}[lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
-  set count 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
-      $region addInst $inst
-      incr count
-    }
-  }
-  return $count
-}
-
 # ---- density ----------------------------------------------------------------
 
 proc fp_density_box {x0 y0 x1 y1 density} {

@@ -56,9 +56,23 @@ tops = [cell.name for cell in layout.top_cells()]
 if len(tops) != 1:
     fail(f"{len(tops)} top cells: {' '.join(tops)}")
 
-renamed = [cell.name for cell in layout.each_cell() if "$" in cell.name]
+# A via that both the design and a block's own stream define comes in twice,
+# the second time under a new name. That is harmless where both are drawn
+# alike. Anything else would leave two layouts for one cell.
+def drawing(cell):
+    return {layer: cell.shapes(layer).size() for layer in layout.layer_indexes() if cell.shapes(layer).size()}, \
+        cell.bbox().to_s()
+
+
+renamed = []
+for cell in layout.each_cell():
+    if "$" not in cell.name:
+        continue
+    original = layout.cell(cell.name.split("$")[0])
+    if original is None or drawing(original) != drawing(cell):
+        renamed.append(cell.name)
 if renamed:
-    fail(f"{len(renamed)} cells came in twice under new names, such as {renamed[0]}")
+    fail(f"{len(renamed)} cells came in twice under new names and drawn otherwise, such as {renamed[0]}")
 
 # A cell with no layout is allowed only where its name matches empty (the
 # SRAM and register file models, which the platform draws no layout for).

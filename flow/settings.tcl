@@ -38,6 +38,7 @@ set setting(bpr_top.signal_layers)        {M2 M7}
 set setting(bpr_top.clock_layers)         {M6 M7}
 set setting(bpr_top.supply_layer)         M9
 set setting(bpr_top.engine_net_layers)    {M4 M7}
+set setting(bpr_top.signal_wire_layers)   {M4 M5}
 
 # Clock trees and repair, in ps.
 set setting(bpr_top.clock_skew)           20.0

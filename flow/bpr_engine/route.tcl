@@ -18,8 +18,10 @@ flow_routing_layers
 
 # ---- global route -----------------------------------------------------------
 
-# global_route stops with an error where overflow is left.
+# global_route stops with an error where overflow is left, so the report
+# can give none.
 global_route -congestion_report_file $flow_build/congestion.rpt
+set overflow 0
 estimate_parasitics -global_routing
 
 # ---- repair -----------------------------------------------------------------
@@ -64,4 +66,4 @@ flow_save final
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $flow_build/final.spef
 read_spef $flow_build/final.spef
-flow_report route [concat [list antennas $antennas router_drc $violations] [ct_figures clk]]
+flow_report route [concat [list overflow $overflow antennas $antennas router_drc $violations] [ct_figures clk]]

@@ -38,7 +38,26 @@ foreach pass {1 2} {
 }
 flow_hook after_clock_tree [flow_setting clock_skew]
 estimate_parasitics -placement
-ct_check_macro_sinks clk [flow_setting macro_sink_window] [list bpr_engine $flow_engine_build/bpr_engine_ss.lib]
+
+# The tree builder left an engine's registers up to 50 ps behind the top's.
+# Such a late clock pin moves one level up the tree, and so does an SRAM's
+# that is late after that.
+set engine_views [list bpr_engine $flow_engine_build/bpr_engine_ss.lib]
+set window [flow_setting macro_sink_window]
+foreach pass {1 2} {
+  set hoisted 0
+  dict for {pin offset} [ct_macro_offsets clk $engine_views] {
+    if {$offset > $window} {
+      ct_hoist_sink {*}[split $pin /]
+      incr hoisted
+    }
+  }
+  if {$hoisted} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+ct_check_macro_sinks clk $window $engine_views
 
 # ---- port budgets -----------------------------------------------------------
 

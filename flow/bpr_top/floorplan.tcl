@@ -48,12 +48,14 @@ set south_band [flow_setting south_band]
 set channel    [flow_setting channel]
 fp_expect $engines 4 "engines"
 
+# Both columns stand on the engine's pin grid, so the column step is a whole
+# number of its steps.
 lassign [fp_size [lindex $engines 0]] engine_width engine_height
 lassign [fp_core] core_x core_y core_right core_top
-lassign [fp_site] site_width row_height
-set column_step [expr {$engine_width + floor($channel / $site_width + 1e-6) * $site_width}]
-set row_step    [expr {$engine_height + floor($channel / $row_height + 1e-6) * $row_height}]
-set array_x     [expr {$core_right - $column_step - $engine_width}]
+lassign [fp_grid [lindex $engines 0]] step_x step_y
+set column_step [expr {floor(($engine_width + $channel) / $step_x + 1e-6) * $step_x}]
+set row_step    [expr {floor(($engine_height + $channel) / $step_y + 1e-6) * $step_y}]
+set array_x     [expr {floor(($core_right - $column_step - $engine_width) / $step_x + 1e-6) * $step_x}]
 set array_y     [expr {$core_y + [fp_rows_up $south_band]}]
 set west_column [expr {$array_x - $core_x}]
 puts [format "floorplan: engine channels %.2f um across, %.2f um up; west column %.2f um" \
@@ -65,6 +67,13 @@ foreach inst $engines position {0 1 2 3} {
   fp_place $inst $x $y R0
 }
 set array_top [lindex [fp_box [lindex $engines 3]] 3]
+
+# The channel between the engine columns carries wires only. Cells placed
+# there drew the wires to the engines into it, and global routing overflowed
+# where it meets the channel between the rows.
+lassign [fp_box [lindex $engines 0]] west_x0 south_y0 west_x1 south_y1
+lassign [fp_box [lindex $engines 3]] east_x0 north_y0 east_x1 north_y1
+fp_cut_rows $west_x1 $south_y0 $east_x0 $north_y1
 
 # ---- macros -----------------------------------------------------------------
 

@@ -17,6 +17,121 @@ flow_constraints
 flow_dont_use
 flow_routing_layers
 
+# ---- fill repeaters ---------------------------------------------------------
+
+# Each fill net reaches the same pin of all four engines. Routed as one tree,
+# these wires ran down the channel between the columns and along the one
+# between the rows, and global routing overflowed there. A repeater for each
+# column, fixed in the fill band straight above the pins, sends each wire down
+# across the upper engine instead. The first 3 um of the band stay free for
+# the clock and hold buffers of the upper engines' pins.
+set block     [ord::get_db_block]
+set dbu       [[ord::get_db_tech] getDbUnitsPerMicron]
+set engines   [fp_macros bpr_engine *]
+set west_x    [tcl::mathfunc::min {*}[lmap inst $engines { lindex [$inst getLocation] 0 }]]
+set array_top [tcl::mathfunc::max {*}[lmap inst $engines { lindex [fp_box $inst] 3 }]]
+set band_y    [expr {round(($array_top + [flow_setting keepout] + 3.0) * $dbu)}]
+
+set band_rows {}
+foreach row [$block getRows] {
+  set y [lindex [$row getOrigin] 1]
+  if {$y >= $band_y} {
+    lappend band_rows [list $y $row]
+  }
+}
+set band_rows [lsort -integer -index 0 $band_rows]
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend taken([$box yMin]) [list [$box xMin] [$box xMax]]
+  }
+}
+
+# The sites at or left of x in the lowest band row where they are free.
+proc place_slot {x width} {
+  global band_rows taken
+  foreach entry $band_rows {
+    lassign $entry y row
+    set step   [[$row getSite] getWidth]
+    set origin [lindex [$row getOrigin] 0]
+    set x0     [expr {$origin + (($x - $origin) / $step) * $step}]
+    set x1     [expr {$x0 + $width}]
+    if {$x0 < [[$row getBBox] xMin] || $x1 > [[$row getBBox] xMax]} {
+      continue
+    }
+    set free 1
+    foreach span [expr {[info exists taken($y)] ? $taken($y) : {}}] {
+      if {$x0 < [lindex $span 1] && $x1 > [lindex $span 0]} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      lappend taken($y) [list $x0 $x1]
+      return [list $x0 $y [$row getOrient]]
+    }
+  }
+  error "place: no room in the fill band for a repeater at [flow_um $x] um"
+}
+
+# Pin groups, one for each column, of the nets that reach both columns.
+set groups {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set columns {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "bpr_engine"} {
+      set column [expr {[lindex [$inst getLocation] 0] == $west_x ? "west" : "east"}]
+      dict lappend columns $column [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  if {[dict size $columns] == 2 && ![get_property [get_pins [lindex [dict values $columns] 0 0]] is_clock]} {
+    lappend groups {*}[dict values $columns]
+  }
+}
+
+set repeater_cell  BUFx12f_ASAP7_75t_R
+set repeater_width [[[ord::get_db] findMaster $repeater_cell] getWidth]
+set repeaters {}
+set repeater_nets {}
+foreach pins $groups {
+  set pin [[$block findITerm [lindex $pins 0]] getBBox]
+  lassign [place_slot [expr {([$pin xMin] + [$pin xMax]) / 2}] $repeater_width] x y orient
+  insert_buffer -load_pins [get_pins $pins] -buffer_cell $repeater_cell -buffer_name fill_repeater \
+    -location [list [flow_um $x] [flow_um $y]]
+  foreach iterm [[[$block findITerm [lindex $pins 0]] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set repeater [$iterm getInst]
+    }
+  }
+  $repeater setOrient $orient
+  $repeater setLocation $x $y
+  $repeater setPlacementStatus FIRM
+  lappend repeaters [$repeater getName]
+  lappend repeater_nets [[[$repeater findITerm Y] getNet] getName]
+}
+set_dont_touch [get_cells $repeaters]
+set_dont_touch [get_nets $repeater_nets]
+flow_hook upper_layer_nets [get_nets $repeater_nets] [flow_setting engine_net_layers]
+puts "place: [llength $repeaters] fill repeaters"
+
+# ---- engine nets ------------------------------------------------------------
+
+# The other wires to the engines keep to the upper layers too.
+set engine_nets {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == bpr_engine"]] {
+  set net [get_nets -of_objects $pin]
+  if {[llength $net] && ![get_property $pin is_clock] && [get_full_name $net] ni [concat VDD VSS $repeater_nets]} {
+    lappend engine_nets [get_full_name $net]
+  }
+}
+set engine_nets [get_nets [lsort -unique $engine_nets]]
+puts "place: [llength $engine_nets] nets to the engines"
+flow_hook upper_layer_nets $engine_nets [flow_setting engine_net_layers]
+
 # ---- placement --------------------------------------------------------------
 
 # The timing-driven placement comes before the chains. Chains stitched from a
