@@ -38,6 +38,16 @@ proc hook_after_clock_tree {skew} {
   repair_clock_tree -max_skew $skew
 }
 
+# ---- estimates --------------------------------------------------------------
+
+# Makes the estimates on global routes forecast extraction from its rules.
+# laypnr's own pricing of those routes put the registers of clk at the top
+# 105 ps apart where extraction found 61 ps, and the forecast 55 ps. -flow
+# keeps the rules in force when setRC.tcl runs.
+proc hook_extraction_estimates {rules} {
+  set_extraction_rules_file -flow $rules
+}
+
 # ---- detailed route ---------------------------------------------------------
 
 # Mends the markers that the router leaves, in small windows around each.
