@@ -161,6 +161,39 @@ proc ct_hoist_sink {instance pin} {
   puts "clock tree: $instance/$pin now hangs on [$parent getName]"
 }
 
+# ---- trunks -----------------------------------------------------------------
+
+# Nets of the clock's tree whose loads are all buffers or inverters, that is
+# every net of the tree but those at register, gate and macro clock pins.
+proc ct_trunk_nets {clock} {
+  set trunks {}
+  set nets [get_nets -of_objects [get_property [get_clocks $clock] sources]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      set repeaters {}
+      foreach cell [get_cells -of_objects $loads] {
+        set master [get_lib_cells -of_objects $cell]
+        if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
+          lappend repeaters $cell
+        }
+      }
+      if {[llength $repeaters] && [llength $repeaters] == [llength $loads]} {
+        lappend trunks $net
+      }
+      foreach cell $repeaters {
+        lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      }
+    }
+    set nets $next
+  }
+  if {![llength $trunks]} {
+    error "clock tree: $clock has no net between buffers of its tree"
+  }
+  return $trunks
+}
+
 # ---- figures ----------------------------------------------------------------
 
 # Mean latency and the spread of the registers at both corners, for the

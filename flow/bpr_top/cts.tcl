@@ -17,7 +17,8 @@ flow_constraints
 flow_dont_use
 flow_routing_layers
 
-# The platform prices clock wires at 51 ohm/um, while M5 has 19.
+# The platform prices clock wires at 51 ohm/um, while M5 has 19. This sets the
+# leaf wires; the trunks are priced by the layers that they will take.
 set_wire_rc -clock -layer M5
 
 # ---- clock trees ------------------------------------------------------------
@@ -58,6 +59,11 @@ foreach pass {1 2} {
   }
 }
 ct_check_macro_sinks clk $window $engine_views
+
+# The trunks are balanced as if they ran on the clock layers, but the router
+# took some of them in the fill band down to M4 and M2, which left the
+# registers there 60 ps late. They are held to the clock layers.
+flow_hook upper_layer_nets [concat [ct_trunk_nets clk] [ct_trunk_nets pclk]] [flow_setting clock_layers]
 
 # ---- port budgets -----------------------------------------------------------
 

@@ -22,6 +22,17 @@ flow_routing_layers
 # can give none.
 global_route -congestion_report_file $flow_build/congestion.rpt
 set overflow 0
+flow_hook extraction_estimates $kit_dir/rcx_patterns.rules
+estimate_parasitics -global_routing
+
+# ---- clock trees ------------------------------------------------------------
+
+# The trunks in the fill band take detours on the clock layers that the
+# placement estimates do not see, and those registers came 40 ps late after
+# routing. The trees are evened out again on the global routes.
+global_route -start_incremental
+flow_hook after_clock_tree [flow_setting clock_skew]
+global_route -end_incremental
 estimate_parasitics -global_routing
 
 # ---- repair -----------------------------------------------------------------
@@ -50,10 +61,15 @@ flow_hook after_detailed_route
 
 # The router's last rounds left seven markers on four signal nets, which it
 # could not open from the wires around them. Where the check marks signal
-# nets, their wires are removed and routed once more, first this time, which
-# cleared them. The supply nets' wires stay.
+# nets, their wires are removed and routed once more, first this time. The
+# supply nets' wires stay. With the clock trees evened out on the global
+# routes, one pass moved the markers onto two neighbouring nets, so each pass
+# takes along the nets of the passes before. The second cleared them.
 set marked {}
-if {[flow_check_routing]} {
+foreach pass {1 2 3} {
+  if {![flow_check_routing]} {
+    break
+  }
   set listing [open $flow_build/route_check.rpt]
   foreach {match name} [regexp -all -inline {net:(\S+)} [read $listing]] {
     if {[[[ord::get_db_block] findNet $name] getSigType] ni {POWER GROUND}} {
@@ -62,8 +78,9 @@ if {[flow_check_routing]} {
   }
   close $listing
   set marked [lsort -unique $marked]
-}
-if {[llength $marked]} {
+  if {![llength $marked]} {
+    break
+  }
   foreach name $marked {
     set wire [[[ord::get_db_block] findNet $name] getWire]
     if {$wire ne "NULL"} {
