@@ -5,7 +5,7 @@
 
 LEVEL   ?= bpr_engine
 LEVELS  := bpr_engine bpr_top
-THREADS ?= 4
+THREADS ?= 8
 BUILD   ?= build
 
 SHELL       := /bin/bash
@@ -16,6 +16,7 @@ space := $(empty) $(empty)
 comma := ,
 
 include tools/tools.mk
+include tools/equivalence.mk
 
 # ---- sources ----------------------------------------------------------------
 
@@ -112,10 +113,10 @@ $(foreach level,$(LEVELS),$(level)-route): %-route: %-cts
 
 # The top's stream takes in the engine's own.
 GDS_LAYOUTS_bpr_engine := $(call kit_list,kit_cell_gds)
-GDS_LAYOUTS_bpr_top    := $(GDS_LAYOUTS_bpr_engine) $(BUILD)/bpr_engine/final.gds
+GDS_LAYOUTS_bpr_top    := $(GDS_LAYOUTS_bpr_engine) $(abspath $(BUILD)/bpr_engine/final.gds)
 GDS_LEFS_bpr_engine    := $(call kit_list,kit_tech_lef) $(call kit_list,kit_cell_lef) $(call kit_list,kit_macro_lef bpr_engine)
 GDS_LEFS_bpr_top       := $(call kit_list,kit_tech_lef) $(call kit_list,kit_cell_lef) $(call kit_list,kit_macro_lef bpr_top) \
-                          $(BUILD)/bpr_engine/bpr_engine.lef
+                          $(abspath $(BUILD)/bpr_engine/bpr_engine.lef)
 
 # $(call gds_run,LEVEL)
 gds_run = klayout -zz -r flow/gds.py -rd routed=$(BUILD)/$(1)/final.def -rd out=$(BUILD)/$(1)/final.gds \
@@ -139,6 +140,17 @@ bpr_engine-abstract: bpr_engine-route
 
 bpr_top-floorplan: bpr_engine-abstract
 
+# The top's own abstract, timing views and resolved constraints, for
+# hand-off: one session for each corner.
+views_inputs  = $(BUILD)/$(1)/route.sha256 $(SDC_FILES_$(1)) $(FLOW_COMMON) flow/$(1)/abstract.tcl $(ENGINE_VIEWS) $(BUILD)/bpr_engine/bpr_engine_tt.lib
+views_outputs = bpr_top.lef bpr_top_ss.lib bpr_top_tt.lib bpr_top_ff.lib bpr_top_final.sdc
+
+top_view_run = VIEW_CORNER=$(1) $(call layout_run,bpr_top,views_$(1),flow/bpr_top/abstract.tcl)
+
+.PHONY: bpr_top-views
+bpr_top-views: bpr_top-route
+	$(call stage,bpr_top,views,$(call top_view_run,ss) && $(call top_view_run,tt) && $(call top_view_run,ff))
+
 # ---- checks -----------------------------------------------------------------
 
 # Proves the synthesized netlist, or the one that NETLIST names, equal to
@@ -148,6 +160,26 @@ NETLIST ?=
 $(foreach level,$(LEVELS),$(level)-equivalence): %-equivalence: %-synth
 	$(call equivalence_run,$*,$(or $(NETLIST),$(BUILD)/$*/synth.v))
 
+# Proves the netlist of the level's final.def, of the DEF that FINAL_DEF
+# names, or NETLIST equal to the RTL. It reads what exists and builds
+# nothing. The scan outputs are taken off both sides, because the chains
+# are stitched only in the layout. Every flavour is read, since timing
+# repair may bring in SLVT cells.
+FINAL_DEF ?=
+
+final_def     = $(or $(FINAL_DEF),$(BUILD)/$(1)/final.def)
+final_netlist = $(or $(NETLIST),$(call CHECK_DIR,$(1))/equivalence/$(1).v)
+
+.PHONY: equivalence-final $(foreach level,$(LEVELS),$(level)-equivalence-final)
+equivalence-final: $(LEVEL)-equivalence-final
+
+$(foreach level,$(LEVELS),$(level)-equivalence-final): EQ_FLAVOURS = L R SL
+$(foreach level,$(LEVELS),$(level)-equivalence-final): %-equivalence-final:
+	$(if $(NETLIST),$(call need_file,$(NETLIST)),$(call need_file,$(call final_def,$*)))
+	$(if $(NETLIST),,@rm -rf $(call CHECK_DIR,$*)/equivalence && mkdir -p $(call CHECK_DIR,$*)/equivalence)
+	$(if $(NETLIST),,$(call write_netlist,$*,$(call final_def,$*),$(call final_netlist,$*)))
+	$(call equivalence_run,$*,$(call final_netlist,$*),final,scan_out)
+
 # Holds the placed design and the flow's settings to the floorplan and scan
 # targets.
 .PHONY: check-floorplan $(foreach level,$(LEVELS),$(level)-check-floorplan)
@@ -155,6 +187,15 @@ check-floorplan: $(LEVEL)-check-floorplan
 
 $(foreach level,$(LEVELS),$(level)-check-floorplan): %-check-floorplan: %-place
 	LEVEL=$* FLOORPLAN_DEF=$(BUILD)/$*/floorplan.def PLACED_DEF=$(BUILD)/$*/place.def ENGINE_BUILD_DIR=$(BUILD)/bpr_engine \
+	openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL|check_floorplan|Error)'
+
+# The same targets on the routed layouts.
+.PHONY: check-floorplan-final $(foreach level,$(LEVELS),$(level)-check-floorplan-final)
+check-floorplan-final: $(foreach level,$(LEVELS),$(level)-check-floorplan-final)
+
+$(foreach level,$(LEVELS),$(level)-check-floorplan-final): %-check-floorplan-final:
+	$(call need_file,$(BUILD)/$*/final.def)
+	LEVEL=$* FLOORPLAN_DEF=$(BUILD)/$*/floorplan.def PLACED_DEF=$(BUILD)/$*/final.def ENGINE_BUILD_DIR=$(BUILD)/bpr_engine \
 	openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL|check_floorplan|Error)'
 
 # ---- pictures ---------------------------------------------------------------
@@ -179,7 +220,7 @@ clean:
 # writes, so that stage comes first.
 SIGNOFF_CONFIG_bpr_engine := signoff/bpr_engine.toml
 SIGNOFF_CONFIG_bpr_top    := signoff/bpr_top.toml
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: function early $(foreach level,$(LEVELS),$(level)-function $(level)-early)
 function: $(foreach level,$(LEVELS),$(level)-function)
@@ -341,19 +382,21 @@ flat-timing:
 
 # ---- test -------------------------------------------------------------------
 
-# What CI runs: both levels at full size as far as the flow goes (the engine
-# to GDS, the top to its clock tree), their constraints and taps, equivalence
-# of the synthesized netlists, the floorplan targets, the routed engine's
-# report, the scan, reset and SLVT checks, then the function checks of both
-# levels.
+# What CI runs: both levels at full size to GDS, their constraints and taps,
+# equivalence of the synthesized netlists, the floorplan targets on the
+# placed layouts, the route audit of both levels, equivalence of the routed
+# netlists, the floorplan targets on the routed layouts, the scan, reset and
+# SLVT checks, then the function checks of both levels.
 .PHONY: test
 test:
-	$(MAKE) bpr_engine-gds bpr_top-cts
+	$(MAKE) bpr_engine-gds bpr_top-gds
 	$(MAKE) early
 	$(MAKE) bpr_engine-equivalence bpr_top-equivalence
 	$(MAKE) bpr_engine-check-floorplan bpr_top-check-floorplan
 	$(MAKE) placed-timing
-	$(MAKE) bpr_engine-routed
+	$(MAKE) audit
+	$(MAKE) bpr_engine-equivalence-final bpr_top-equivalence-final
+	$(MAKE) check-floorplan-final
 	$(MAKE) checks
 	$(MAKE) function
 
@@ -368,3 +411,108 @@ $(foreach level,$(LEVELS),$(level)-routed): %-routed: %-route
 	  END { if (seen != 4) { print "$*: route report incomplete"; exit 1 } \
 	        printf "$*: router DRC %d, antennas %d, setup %.1f ps, hold %.1f ps\n", drc, ant, setup, hold; \
 	        exit !(drc == 0 && ant == 0 && setup >= 0 && hold >= 0) }' $(BUILD)/$*/route_report.txt
+
+# ---- route audit ------------------------------------------------------------
+
+# Counts the faults of a routed level: unconstrained endpoints, constraint
+# queries that match nothing, constraints left empty, setup slack at SS and
+# hold slack at FF, each in both modes, and illegal macros, instances off the
+# supply nets, unrouted signal nets and router DRC markers. It reads
+# build/LEVEL/final.odb, or the database or DEF that AUDIT_DB names, with the
+# SPEF beside it or AUDIT_SPEF, and builds nothing. AUDIT_SDC and
+# AUDIT_SHIFT_SDC replace the constraints of the two modes. The counts go to
+# build/LEVEL/audit.txt. A nonzero count fails unless signoff/pending lists it
+# as audit/LEVEL/NAME, and a listed count that has come back to zero fails
+# until its row goes.
+AUDIT_DB        ?=
+AUDIT_SPEF      ?=
+AUDIT_SDC       ?=
+AUDIT_SHIFT_SDC ?=
+AUDIT_PENDING   ?= signoff/pending
+AUDIT_HOOKS     ?= tools/audit_hooks.tcl
+
+AUDIT_MODES   := func shift
+AUDIT_FIGURES := illegal_macros unconnected_supply unrouted_nets router_drc \
+  $(foreach mode,$(AUDIT_MODES),unmatched_queries_$(mode) empty_constraints_$(mode) \
+    unconstrained_endpoints_$(mode) setup_wns_ps_$(mode) hold_wns_ps_$(mode))
+
+audit_db        = $(or $(AUDIT_DB),$(BUILD)/$(1)/final.odb)
+audit_sdc_func  = $(or $(AUDIT_SDC),constraints/$(1).sdc)
+audit_sdc_shift = $(or $(AUDIT_SHIFT_SDC),constraints/$(1).shift.sdc)
+
+# Each mode is read in a session of its own, so that no constraint of one
+# reaches the other. The structure is checked in the first.
+# $(call audit_run,LEVEL,MODE,STRUCTURE)
+audit_run = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) ENGINE_BUILD_DIR=$(BUILD)/bpr_engine AUDIT_HOOKS=$(AUDIT_HOOKS) \
+  AUDIT_DB=$(call audit_db,$(1)) AUDIT_SPEF=$(AUDIT_SPEF) AUDIT_MODE=$(2) AUDIT_SDC=$(call audit_sdc_$(2),$(1)) \
+  AUDIT_STRUCTURE=$(3) AUDIT_OUT=$(BUILD)/$(1)/audit_$(2).txt \
+  $(LAYOUT) -exit -no_init -threads $(THREADS) scripts/route_audit.tcl > $(BUILD)/$(1)/audit_$(2).log 2>&1
+
+.PHONY: audit $(foreach level,$(LEVELS),$(level)-audit)
+audit: $(foreach level,$(LEVELS),$(level)-audit)
+
+$(foreach level,$(LEVELS),$(level)-audit): %-audit:
+	@rm -f $(BUILD)/$*/audit.txt $(foreach mode,$(AUDIT_MODES),$(BUILD)/$*/audit_$(mode).txt)
+	$(call need_file,$(call audit_db,$*))
+	$(call need_file,$(AUDIT_PENDING))
+	@$(foreach mode,$(AUDIT_MODES),$(call audit_run,$*,$(mode),$(if $(filter func,$(mode)),1,0)) || \
+	  { echo "$*: audit of $(mode) mode failed, see $(BUILD)/$*/audit_$(mode).log"; tail -n 12 $(BUILD)/$*/audit_$(mode).log; exit 1; };)
+	@cat $(foreach mode,$(AUDIT_MODES),$(BUILD)/$*/audit_$(mode).txt) > $(BUILD)/$*/audit.txt
+	@echo "$*: audit of $(call audit_db,$*)"
+	@awk -v level=$* -v figures="$(AUDIT_FIGURES)" ' \
+	  FILENAME == ARGV[1] { if (index($$1, "audit/" level "/") == 1) listed[substr($$1, length(level) + 8)] = 1; next } \
+	  NF != 2 || $$2 !~ /^-?[0-9]+(\.[0-9]+)?$$/ { print level ": unreadable audit line: " $$0; failed = 1; next } \
+	  { value[$$1] = $$2 } \
+	  END { \
+	    count = split(figures, names, " "); \
+	    for (i = 1; i <= count; i++) { \
+	      name = names[i]; known[name] = 1; \
+	      if (!(name in value)) { printf "%s: %-30s missing\n", level, name; failed = 1 } \
+	      else if (value[name] != 0 && (name in listed)) printf "%s: %-30s %s, listed in signoff/pending\n", level, name, value[name]; \
+	      else if (value[name] != 0) { printf "%s: %-30s %s FAIL\n", level, name, value[name]; failed = 1 } \
+	      else if (name in listed) { printf "%s: %-30s 0, remove audit/%s/%s from signoff/pending\n", level, name, level, name; failed = 1 } \
+	      else printf "%s: %-30s %s\n", level, name, value[name]; \
+	    } \
+	    for (name in value) if (!(name in known)) { print level ": unknown audit figure " name; failed = 1 } \
+	    for (name in listed) if (!(name in known)) { print level ": signoff/pending lists audit/" level "/" name ", which the audit does not count"; failed = 1 } \
+	    exit failed }' $(AUDIT_PENDING) $(BUILD)/$*/audit.txt
+
+# ---- hand-off ---------------------------------------------------------------
+
+# The views that chip integration takes, gathered in build/handoff with their
+# checksums: for the unit the GDS (engines included), abstract, a timing view
+# for each corner, the netlist, the parasitics and the resolved constraints,
+# and the engine's netlist and parasitics beside them for flat timing.
+HANDOFF_DIR = $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: bpr_top-gds bpr_top-views
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	$(call write_netlist,bpr_top,$(BUILD)/bpr_top/final.def,$(HANDOFF_DIR)/bpr_top.v)
+	$(call write_netlist,bpr_engine,$(BUILD)/bpr_engine/final.def,$(HANDOFF_DIR)/bpr_engine.v)
+	cp $(BUILD)/bpr_top/final.gds $(HANDOFF_DIR)/bpr_top.gds
+	cp $(BUILD)/bpr_top/bpr_top.lef $(BUILD)/bpr_top/bpr_top_ss.lib $(BUILD)/bpr_top/bpr_top_tt.lib \
+	  $(BUILD)/bpr_top/bpr_top_ff.lib $(HANDOFF_DIR)/
+	cp $(BUILD)/bpr_top/bpr_top_final.sdc $(HANDOFF_DIR)/bpr_top.sdc
+	cp $(BUILD)/bpr_top/final.spef $(HANDOFF_DIR)/bpr_top.spef
+	cp $(BUILD)/bpr_engine/final.spef $(HANDOFF_DIR)/bpr_engine.spef
+	@rm -f $(HANDOFF_DIR)/*.log
+	cd $(HANDOFF_DIR) && sha256sum $$(ls | grep -v '^SHA256SUMS$$') > SHA256SUMS
+	@echo "hand-off views in $(HANDOFF_DIR):"; cat $(HANDOFF_DIR)/SHA256SUMS
+
+# ---- sign-off ---------------------------------------------------------------
+
+# Rebuilds both levels to GDS, runs the sign-off command whole on each, then
+# the project's own scripts. Every step runs, and the target fails at the end
+# if any step failed. Each run writes to its own folder under build/signoff.
+SIGNOFF_STEPS = bpr_engine-signoff bpr_top-signoff checks flat-timing check-floorplan-final audit
+
+.PHONY: signoff $(foreach level,$(LEVELS),$(level)-signoff)
+signoff:
+	$(MAKE) bpr_engine-gds bpr_top-gds bpr_top-views
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  echo "==== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
+
+$(foreach level,$(LEVELS),$(level)-signoff): %-signoff: %-gds
+	signoff run $(SIGNOFF_CONFIG_$*) --out $(BUILD)/signoff/$* -j $(THREADS)

@@ -60,3 +60,11 @@ reason = "scan flops replace the plain flops after the floorplan and are stitche
 what   = "unread_input"
 names  = ["desc_data[68]"]
 reason = "the descriptor carries the block's configuration bank for the record; the engine takes its weights from the descriptor and has no use for the bank"
+
+# ---- outline ----------------------------------------------------------------
+
+# From RTL freeze on, the die keeps the outline that the 62% starting
+# utilization gave (149.31 x 192.78 um).
+[[goal]]
+figure = "die_area_um2"
+max    = 28784

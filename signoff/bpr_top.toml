@@ -6,6 +6,10 @@
 include = "signoff/bpr_top.limits.toml"
 design  = "design.json"
 
+# The top times four engine views and 2.4 million filler instances, so every
+# tool gets three times its usual time.
+patience = 3
+
 # ---- files ------------------------------------------------------------------
 
 [files]
@@ -79,6 +83,13 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the plain flops after the floorplan; the top's clk flops form chains 32 to 35 and its pclk flops chain 36, stitched after the first placement, and the RTL ties those scan outputs low"
 
+# ---- structure --------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the widest register, the weight pairs, holds 30 bits, so bits 31 and 30 of every APB write are ignored as the register map gives them"
+
 # ---- crossings --------------------------------------------------------------
 
 [[crossing]]
@@ -106,3 +117,11 @@ reason = "the committed shadow stands still from its commit or fetch request unt
 scheme = "qualified"
 from   = ["u_config.snapshot*"]
 reason = "the status snapshot stands still while its request is raised, until the APB side acknowledges"
+
+# ---- outline ----------------------------------------------------------------
+
+# From RTL freeze on, the die keeps the outline that the 62% starting
+# utilization gave (386.37 x 577.53 um).
+[[goal]]
+figure = "die_area_um2"
+max    = 223141
