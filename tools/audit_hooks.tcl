@@ -61,14 +61,18 @@ proc hook_audit_read_sdc {file} {
 
 # ---- endpoints --------------------------------------------------------------
 
-# Count of timing endpoints that no constraint reaches. The check prints a
-# count line only when there are some, and returns 1 when it found nothing.
+# Names of the timing endpoints that no constraint reaches. The check prints a
+# count line and the names below it only when there are some, and returns 1
+# when it found nothing.
 proc hook_audit_unconstrained_endpoints {} {
-  lassign [audit_capture {check_setup -unconstrained_endpoints}] clean text
+  lassign [audit_capture {check_setup -verbose -unconstrained_endpoints}] clean text
   set count ""
+  set endpoints {}
   foreach line [split $text \n] {
-    if {[regexp {^Warning: There (?:are|is) (\d+) unconstrained endpoints?\.$} $line -> found]} {
+    if {$count eq "" && [regexp {^Warning: There (?:are|is) (\d+) unconstrained endpoints?\.$} $line -> found]} {
       set count $found
+    } elseif {$count ne "" && [regexp {^  (\S+)$} $line -> name]} {
+      lappend endpoints $name
     } elseif {[string trim $line] ne ""} {
       error "audit: unexpected line from check_setup: $line"
     }
@@ -81,10 +85,11 @@ proc hook_audit_unconstrained_endpoints {} {
   } elseif {$clean ne "0" || $count == 0} {
     error "audit: check_setup returned $clean with a count of $count"
   }
-  if {$count} {
-    check_setup -verbose -unconstrained_endpoints
+  set distinct [llength [lsort -unique $endpoints]]
+  if {[llength $endpoints] != $count || $distinct != $count} {
+    error "audit: check_setup counted $count endpoints and listed [llength $endpoints], $distinct of them distinct"
   }
-  return $count
+  return $endpoints
 }
 
 # ---- wiring -----------------------------------------------------------------
