@@ -423,7 +423,10 @@ $(foreach level,$(LEVELS),$(level)-routed): %-routed: %-route
 # AUDIT_SHIFT_SDC replace the constraints of the two modes. The counts go to
 # build/LEVEL/audit.txt. A nonzero count fails unless signoff/pending lists it
 # as audit/LEVEL/NAME, and a listed count that has come back to zero fails
-# until its row goes.
+# until its row goes. Unconstrained endpoints that the audit accepts by their
+# fan-in (unloaded inputs, scan chain heads in functional mode, asynchronous
+# inputs) are counted apart in AUDIT_NOTES, which must be present and numeric
+# but are not judged.
 AUDIT_DB        ?=
 AUDIT_SPEF      ?=
 AUDIT_SDC       ?=
@@ -435,6 +438,7 @@ AUDIT_MODES   := func shift
 AUDIT_FIGURES := illegal_macros unconnected_supply unrouted_nets router_drc \
   $(foreach mode,$(AUDIT_MODES),unmatched_queries_$(mode) empty_constraints_$(mode) \
     unconstrained_endpoints_$(mode) setup_wns_ps_$(mode) hold_wns_ps_$(mode))
+AUDIT_NOTES   := $(foreach mode,$(AUDIT_MODES),accepted_endpoints_$(mode))
 
 audit_db        = $(or $(AUDIT_DB),$(BUILD)/$(1)/final.odb)
 audit_sdc_func  = $(or $(AUDIT_SDC),constraints/$(1).sdc)
@@ -459,7 +463,7 @@ $(foreach level,$(LEVELS),$(level)-audit): %-audit:
 	  { echo "$*: audit of $(mode) mode failed, see $(BUILD)/$*/audit_$(mode).log"; tail -n 12 $(BUILD)/$*/audit_$(mode).log; exit 1; };)
 	@cat $(foreach mode,$(AUDIT_MODES),$(BUILD)/$*/audit_$(mode).txt) > $(BUILD)/$*/audit.txt
 	@echo "$*: audit of $(call audit_db,$*)"
-	@awk -v level=$* -v figures="$(AUDIT_FIGURES)" ' \
+	@awk -v level=$* -v figures="$(AUDIT_FIGURES)" -v notes="$(AUDIT_NOTES)" ' \
 	  FILENAME == ARGV[1] { if (index($$1, "audit/" level "/") == 1) listed[substr($$1, length(level) + 8)] = 1; next } \
 	  NF != 2 || $$2 !~ /^-?[0-9]+(\.[0-9]+)?$$/ { print level ": unreadable audit line: " $$0; failed = 1; next } \
 	  { value[$$1] = $$2 } \
@@ -473,8 +477,14 @@ $(foreach level,$(LEVELS),$(level)-audit): %-audit:
 	      else if (name in listed) { printf "%s: %-30s 0, remove audit/%s/%s from signoff/pending\n", level, name, level, name; failed = 1 } \
 	      else printf "%s: %-30s %s\n", level, name, value[name]; \
 	    } \
-	    for (name in value) if (!(name in known)) { print level ": unknown audit figure " name; failed = 1 } \
-	    for (name in listed) if (!(name in known)) { print level ": signoff/pending lists audit/" level "/" name ", which the audit does not count"; failed = 1 } \
+	    count = split(notes, names, " "); \
+	    for (i = 1; i <= count; i++) { \
+	      name = names[i]; noted[name] = 1; \
+	      if (!(name in value)) { printf "%s: %-30s missing\n", level, name; failed = 1 } \
+	      else printf "%s: %-30s %s, not judged\n", level, name, value[name]; \
+	    } \
+	    for (name in value) if (!(name in known) && !(name in noted)) { print level ": unknown audit figure " name; failed = 1 } \
+	    for (name in listed) if (!(name in known)) { print level ": signoff/pending lists audit/" level "/" name ", which the audit does not judge"; failed = 1 } \
 	    exit failed }' $(AUDIT_PENDING) $(BUILD)/$*/audit.txt
 
 # ---- hand-off ---------------------------------------------------------------

@@ -251,14 +251,287 @@ if {$audit_structure} {
 
 # ---- constraints ------------------------------------------------------------
 
-lassign [hook_audit_read_sdc $audit_sdc] unmatched empty
+# Only an exception that is given with -from alone covers every path from its
+# ports, so only such exceptions are noted, by port and by kind (max_delay,
+# setup, hold).
+set port_exceptions {}
+
+proc audit_note_exception {kind arguments} {
+  global port_exceptions
+  set from  {}
+  set sides {}
+  for {set i 0} {$i < [llength $arguments]} {incr i} {
+    set word [lindex $arguments $i]
+    switch -- $word {
+      -from                                  { set from [lindex $arguments [incr i]] }
+      -comment                               { incr i }
+      -setup - -hold                         { lappend sides [string range $word 1 end] }
+      -ignore_clock_latency - -reset_path    {}
+      default {
+        if {[string match -* $word] && ![string is double -strict $word]} {
+          return
+        }
+      }
+    }
+  }
+  if {$kind eq "max_delay"} {
+    set kinds max_delay
+  } elseif {[llength $sides]} {
+    set kinds $sides
+  } else {
+    set kinds {setup hold}
+  }
+
+  set ports {}
+  foreach object $from {
+    if {[sta::is_object $object]} {
+      if {[sta::object_type $object] eq "Port"} {
+        lappend ports [get_full_name $object]
+      }
+    } else {
+      foreach port [get_ports -quiet $object] {
+        lappend ports [get_full_name $port]
+      }
+    }
+  }
+  foreach port $ports {
+    foreach each $kinds {
+      dict set port_exceptions $port $each 1
+    }
+  }
+}
+
+proc audit_port_has {port args} {
+  global port_exceptions
+  foreach kind $args {
+    if {![dict exists $port_exceptions $port $kind]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The two commands are wrapped only while the constraints are read, so that
+# the exceptions are taken as the constraints gave them, with their variables,
+# loops and sourced files resolved.
+foreach command {set_max_delay set_false_path} {
+  rename $command audit_sdc_$command
+  proc $command {args} [format {
+    set result [uplevel 1 [list audit_sdc_%s {*}$args]]
+    audit_note_exception %s $args
+    return $result
+  } $command [string range $command 4 end]]
+}
+set status [catch {hook_audit_read_sdc $audit_sdc} result options]
+foreach command {set_max_delay set_false_path} {
+  rename $command {}
+  rename audit_sdc_$command $command
+}
+if {$status} {
+  return -options $options $result
+}
+lassign $result unmatched empty
+
 set_propagated_clock [all_clocks]
 source $kit_dir/setRC.tcl
 flow_wire_estimates
 
 figure unmatched_queries_$audit_mode [expr {$unmatched}]
 figure empty_constraints_$audit_mode [expr {$empty}]
-figure unconstrained_endpoints_$audit_mode [hook_audit_unconstrained_endpoints]
+
+# ---- unconstrained endpoints ------------------------------------------------
+
+set lib_cells {}
+
+proc audit_lib_cell {master} {
+  global lib_cells
+  set name [$master getName]
+  if {![dict exists $lib_cells $name]} {
+    dict set lib_cells $name [lindex [get_lib_cells -quiet */$name] 0]
+  }
+  dict get $lib_cells $name
+}
+
+proc audit_signal_iterms {inst direction} {
+  lmap iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getIoType] ne $direction} {
+      continue
+    }
+    set iterm
+  }
+}
+
+# A buffer or an inverter with one signal input and one output, through which
+# the fan-in and fan-out are traced.
+proc audit_repeater {inst} {
+  set cell [audit_lib_cell [$inst getMaster]]
+  if {$cell eq "" || !([$cell is_buffer] || [$cell is_inverter])} {
+    return 0
+  }
+  expr {[llength [audit_signal_iterms $inst INPUT]] == 1 && [llength [audit_signal_iterms $inst OUTPUT]] == 1}
+}
+
+# Names as the timer gives them, without the database's escapes.
+proc audit_pin_name {iterm} {
+  string map {\\ ""} [$iterm getName]
+}
+
+# Top ports and other drivers that reach an instance pin through repeaters.
+proc audit_fanin {iterm} {
+  set ports   {}
+  set sources {}
+  set nets    [list [$iterm getNet]]
+  set seen    {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      lappend sources "an unconnected pin"
+      continue
+    }
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set drivers 0
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] in {INPUT INOUT}} {
+        lappend ports [$bterm getName]
+        incr drivers
+      }
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver getIoType] ni {OUTPUT INOUT}} {
+        continue
+      }
+      incr drivers
+      set inst [$driver getInst]
+      if {[audit_repeater $inst]} {
+        lappend nets [[audit_signal_iterms $inst INPUT] getNet]
+      } else {
+        lappend sources [audit_pin_name $driver]
+      }
+    }
+    if {!$drivers} {
+      lappend sources "undriven net [$net getName]"
+    }
+  }
+  list [lsort -unique $ports] [lsort -unique $sources]
+}
+
+# Loads of a top port past its repeaters: instance pins and output ports.
+proc audit_fanout {port} {
+  global block
+  set loads {}
+  set nets  [list [[$block findBTerm $port] getNet]]
+  set seen  {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] in {OUTPUT INOUT}} {
+        lappend loads $bterm
+      }
+    }
+    foreach load [$net getITerms] {
+      if {[$load getIoType] ni {INPUT INOUT}} {
+        continue
+      }
+      set inst [$load getInst]
+      if {[audit_repeater $inst]} {
+        lappend nets [[audit_signal_iterms $inst OUTPUT] getNet]
+      } else {
+        lappend loads $load
+      }
+    }
+  }
+  return $loads
+}
+
+# Three kinds of endpoint are accepted. An input port that drives nothing is
+# unloaded. In functional mode, a pin fed only from scan_in ports that the
+# constraints false-path is a scan chain head. A pin fed only from ports that
+# the constraints bound in delay and free of hold is an asynchronous input. The
+# repeater trees of those ports must feed untimed endpoints alone, because a
+# logic gate on them would have its paths removed by the same exceptions.
+proc audit_classify {object untimed} {
+  global audit_mode
+  if {[$object getTypeName] eq "dbBTerm"} {
+    set bterm $object
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT" && ($net eq "NULL" || ([llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 1))} {
+      return [list "unloaded input" ""]
+    }
+    return [list "" "is an [string tolower [$bterm getIoType]] port"]
+  }
+
+  lassign [audit_fanin $object] ports sources
+  if {[llength $sources]} {
+    return [list "" "is driven by [join [lrange $sources 0 2] {, }]"]
+  }
+  if {![llength $ports]} {
+    return [list "" "reaches no port"]
+  }
+
+  set scan 1
+  set async 1
+  foreach port $ports {
+    if {$audit_mode ne "func" || ![string match {scan_in\[*\]} $port] || ![audit_port_has $port setup hold]} {
+      set scan 0
+    }
+    if {![audit_port_has $port max_delay hold] || [audit_port_has $port setup]} {
+      set async 0
+    }
+    foreach load [audit_fanout $port] {
+      if {![dict exists $untimed $load]} {
+        if {[$load getTypeName] eq "dbBTerm"} {
+          set load "port [$load getName]"
+        } else {
+          set load [audit_pin_name $load]
+        }
+        return [list "" "comes from $port, which also feeds $load"]
+      }
+    }
+  }
+  if {$scan} {
+    return [list "scan chain head" [join $ports]]
+  }
+  if {$async} {
+    return [list "asynchronous input" [join $ports]]
+  }
+  return [list "" "comes from [join $ports {, }]"]
+}
+
+# Endpoints are keyed by database object, so that the loads found by tracing
+# match them whatever the escapes in their names.
+set untimed {}
+foreach endpoint [hook_audit_unconstrained_endpoints] {
+  set object [$block findBTerm $endpoint]
+  if {$object eq "NULL"} {
+    set object [$block findITerm $endpoint]
+  }
+  if {$object eq "NULL"} {
+    error "audit: the endpoint check named $endpoint, which the design lacks"
+  }
+  dict set untimed $object $endpoint
+}
+set accepted 0
+set faults   {}
+dict for {object endpoint} $untimed {
+  lassign [audit_classify $object $untimed] class detail
+  if {$class ne ""} {
+    puts "audit: accepted endpoint: $class: $endpoint[expr {$detail ne "" ? " from $detail" : ""}]"
+    incr accepted
+  } else {
+    lappend faults "$endpoint $detail"
+  }
+}
+audit_list "unconstrained endpoint" $faults
+
+figure unconstrained_endpoints_$audit_mode [llength $faults]
+figure accepted_endpoints_$audit_mode      $accepted
 
 # ---- timing -----------------------------------------------------------------
 
