@@ -103,6 +103,12 @@ from   = ["presetn"]
 reason = "the APB reset enters its own three-stage synchronizer on pclk"
 
 [[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_engine*.scan_in"]
+reason = "the engines' chains take their scan inputs straight from the top's ports; functional mode holds scan_en low, so the engines' scan flops ignore them, and shift mode times them on clk"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_apb.commit_request*", "u_apb.fetch_acknowledge*", "u_apb.snapshot_acknowledge*",
           "u_config.commit_acknowledge*", "u_config.fetch_request*", "u_config.snapshot_request*"]
