@@ -25,9 +25,14 @@ time: each is synchronized inside the block in assertion and release, and
 each closes its domain's ports one cycle before its logic enters reset. The
 streams into the block must restart at a CTU boundary after ``rst_n``.
 
+Because the assertion is synchronized too, the block is not in reset
+until the reset has passed three edges of its clock. At power-up the logic
+runs from its start state for those cycles, so each reset must be held for
+at least three cycles of its clock before any stream starts.
+
 The port budgets count from the mean clock arrival at the block's registers.
-The clock tree has not been built yet, so the insertion delay from the
-``clk`` pin to that mean is not known.
+In the routed layout that mean lies 481 ps after the ``clk`` pin at SS and
+277 ps at FF, and 277 ps and 162 ps after the ``pclk`` pin.
 
 3 Scan
 ======
@@ -47,6 +52,28 @@ analysis are 6, 4, 3 and 2 mW per 256x256, 256x128, 64x256 and 128x64 macro.
 5 Views
 =======
 
-Routing has not been built yet, so no GDS, SPEF or routed netlist exists.
-The placed DEF of each level and the engine's abstract and timing views from
-placement exist, and their timing is an estimate with ideal clocks.
+``make handoff`` writes the block's views to ``build/handoff`` with a
+checksum list. The GDS holds the engines' layouts. The timing views are
+written one corner to a session from the routed layout and its extracted
+parasitics, with the engines' own views inside, and without port drivers.
+The constraints are those of functional mode as the analysis resolved them
+after the clock trees were built.
+
+.. table:: Hand-off views
+
+   ======================  ====================================================
+   File                    Contents
+   ======================  ====================================================
+   ``bpr_top.gds``         layout, engines included
+   ``bpr_top.lef``         abstract, pins on M4 (west) and M5 (north, south)
+   ``bpr_top_ss.lib``      timing view at SS; ``_tt`` and ``_ff`` likewise
+   ``bpr_top.v``           routed netlist, the engines as instances
+   ``bpr_engine.v``        routed netlist of the engine
+   ``bpr_top.spef``        extracted parasitics of the top
+   ``bpr_engine.spef``     extracted parasitics of the engine
+   ``bpr_top.sdc``         resolved functional-mode constraints
+   ======================  ====================================================
+
+The views come from a layout that is not signed off, so they carry its
+open items, which the README lists. Paths through the window and region
+SRAMs rest on their typical-only views and are estimates.

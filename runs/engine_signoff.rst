@@ -67,10 +67,23 @@ main figures to ``runs/signoff.csv``.
    N/A   record       13 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS bpr_engine: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-4 Not Checked
+4 Third Run
+===========
+
+The engine was rebuilt on a new machine with the flow of commit
+``a2179bc``, which gave the same routed DEF and GDS, and judged again whole
+with the die area goal of RTL freeze added and ``--record``. Every check
+passed or was not applicable, with the same main figures.
+
+.. code-block:: text
+
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS bpr_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+5 Not Checked
 =============
 
 The SRAM timing and power rest on the typical-only fakeram views and are
 estimates. The DRC deck ran on 60 of the die's 300 windows, as the command
-draws them. Three mutants survive, as the README lists. No ``[[fault]]`` or
-``[[goal]]`` is configured for the engine.
+draws them. Three mutants survive, as the README lists. No ``[[fault]]`` is
+configured for the engine.

@@ -31,13 +31,15 @@ extracted parasitics. Area is the standard-cell area without macros.
    top-cts-1            bpr_top     cts      -78.0        -8,222  -9.8   --        --     --        README, open items
    engine-route-1       bpr_engine  route    0.0 (+11.6)  0       +5.1   0         0      9,948     engine_signoff.rst
    engine-signoff-1     bpr_engine  signoff  +15.7        0       +2.5   0         0      9,867     engine_signoff.rst
+   engine-signoff-2     bpr_engine  signoff  +15.7        0       +2.5   0         0      9,867     engine_signoff.rst
    top-route-1          bpr_top     groute   --           --      --     5% die    --     --        README, open items
    top-place-repeaters  bpr_top     place    0.0 (+49.8)  0       --     --        --     5,241     top_route.rst
    top-route-m6m7       bpr_top     droute   --           --      --     0         1,010  --        top_route.rst
    top-route-2          bpr_top     route    -76.8        -3,193  -4.5   0         0      5,962     top_route.rst
-   top-signoff-1        bpr_top     signoff  -82.6        -4,710  +pass  0         0      --        top_signoff.rst
+   top-signoff-1        bpr_top     signoff  -82.6        -4,710  met    0         0      --        top_signoff.rst
    top-cts-3            bpr_top     cts      -141.9       -1,209  +1.4   --        --     5,520     top_route.rst
    top-route-3          bpr_top     route    -37.5        -1,288  -3.2   0         0      5,781     top_route.rst
+   top-signoff-2        bpr_top     signoff  -34.5        -1,032  +1.0   0         0      5,373     top_signoff.rst
    ===================  ==========  =======  ===========  ======  =====  ========  =====  ========  ===================
 
 A WNS of 0.0 means that no endpoint fails; the worst slack follows in
@@ -46,7 +48,8 @@ route and sign-off rows from its layout at commit ``3a0247e`` with the clock
 tree and routing stages that follow it. The top's global routing stopped with
 5% of the die over capacity (GRT-0116), so it has no routed row. The rows
 from ``top-place-repeaters`` on come from the flow of commits ``91055fa``
-(repeaters, ``top-route-2``, judged by ``top-signoff-1``) and ``a2179bc``
-(clock trunks and repair on the global routes, ``top-cts-3`` and
-``top-route-3``), at eight threads. ``top-route-m6m7`` stopped in detailed
+(repeaters, ``top-route-2``, judged by ``top-signoff-1``, which was
+stopped before IR drop and DRC) and ``a2179bc``
+(clock trunks and repair on the global routes, ``top-cts-3``,
+``top-route-3`` and ``top-signoff-2``), at eight threads. ``top-route-m6m7`` stopped in detailed
 routing with the repeater nets held to M6-M7.
