@@ -33,3 +33,11 @@ top_layer = "M6"
 [power]
 macro_mw.fakeram7_64x256    = 3.0
 macro_mw.fakeregfile_128x64 = 2.0
+
+# ---- outline ----------------------------------------------------------------
+
+# Frozen with the RTL: the die that the 62% starting utilization gave
+# (149.31 x 192.78 um).
+[[goal]]
+figure = "die_area_um2"
+max    = 28784

@@ -81,3 +81,11 @@ max    = 4
 figure = "pair_cycles_over_plan"
 value  = "bench_pair_cycles - 368 / bench_samples_per_cycle"
 max    = 0
+
+# ---- outline ----------------------------------------------------------------
+
+# Frozen with the RTL: the die that the 62% starting utilization gave
+# (386.37 x 577.53 um).
+[[goal]]
+figure = "die_area_um2"
+max    = 223141
