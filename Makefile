@@ -452,6 +452,20 @@ audit_run = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) ENGINE_BUILD_DIR=$(BUILD)/bpr_eng
   AUDIT_STRUCTURE=$(3) AUDIT_OUT=$(BUILD)/$(1)/audit_$(2).txt \
   $(LAYOUT) -exit -no_init -threads $(THREADS) scripts/route_audit.tcl > $(BUILD)/$(1)/audit_$(2).log 2>&1
 
+# ---- cell breakdown ---------------------------------------------------------
+
+# Routed cells by kind (logic, registers, repair and hold buffers, repeaters,
+# clock, tie) into build/LEVEL/cells.txt.
+.PHONY: cells $(foreach level,$(LEVELS),$(level)-cells)
+cells: $(foreach level,$(LEVELS),$(level)-cells)
+
+$(foreach level,$(LEVELS),$(level)-cells): %-cells:
+	$(call need_file,$(BUILD)/$*/final.odb)
+	@BREAKDOWN_DB=$(BUILD)/$*/final.odb BREAKDOWN_OUT=$(BUILD)/$*/cells.txt \
+	  $(LAYOUT) -exit -no_init -threads 1 scripts/cell_breakdown.tcl > $(BUILD)/$*/cells.log 2>&1 || \
+	  { echo "$*: cell breakdown failed, see $(BUILD)/$*/cells.log"; tail -n 12 $(BUILD)/$*/cells.log; exit 1; }
+	@cat $(BUILD)/$*/cells.txt
+
 .PHONY: audit $(foreach level,$(LEVELS),$(level)-audit)
 audit: $(foreach level,$(LEVELS),$(level)-audit)
 
