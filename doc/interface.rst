@@ -12,8 +12,13 @@ Baldock-BPR Interface Specification
 
 Every interface is valid/ready. A transfer takes place at the rising edge of
 ``clk`` at which both ``valid`` and ``ready`` are high. Every output comes
-straight from a register and every input goes straight into one. The port
-budgets count from the mean clock arrival at the level's registers.
+from a register and every input goes straight into one. The core
+handshake outputs (``cand_ready``, ``ref_ready``, ``src_ready`` and
+``res_valid``) also pass a gate that holds them low while ``rst_n`` is
+asserted (section 8). The gate acts without a clock edge, so a partner that is
+not reset together with the unit must assert ``rst_n`` from a register on
+``clk``, or must tolerate a handshake output that falls between its edges. The port budgets count
+from the mean clock arrival at the level's registers.
 
 .. table:: bpr_top ports
 
@@ -108,6 +113,7 @@ again once the block fill of its CTU's ``end`` block has finished.
 
 ``cand_ready`` is low while any of the following holds, and high otherwise:
 
+* ``cand_ready`` was high in the previous cycle;
 * the core is in reset or has not yet copied the committed configuration;
 * the current CTU's reference windows or its source region are not complete;
 * a ``first`` candidate has been accepted and its block fill is not complete;
@@ -115,8 +121,9 @@ again once the block fill of its CTU's ``end`` block has finished.
   still held or read by some engine;
 * an ``end`` candidate has been accepted and the next CTU's windows or source
   region are not complete;
-* the dispatch queue has fewer than two free entries;
-* four accepted candidates are waiting for an engine's descriptor slot.
+* the dispatch queue, counting the candidates accepted and not yet in it,
+  has no free entry;
+* the input register and the skid buffer together hold four candidates.
 
 3 Candidate Word
 ================
@@ -254,6 +261,15 @@ words, which the engine sends in order of the 4x4 block index once all 16 are
 in its buffer. The top sends the next request only after the 16th word of the
 last one. Fill words carry no handshake; the top paces them.
 
+``done_buf`` is data that ``done_valid`` qualifies, not a control output. It
+follows the buffer of the last window read issued, whose register has no
+reset, so ``done_buf`` is 0 in reset and unknown from the first cycle after
+reset until the first read of a candidate. The top registers it and uses it
+only together with ``done_valid``. The four-state reset check, which drives
+no traffic, lists it among the outputs that it does not judge, and the engine
+testbench fails a run in which ``done_buf`` is unknown while ``done_valid`` is
+high.
+
 The descriptor is laid out as follows.
 
 .. table:: desc_data
@@ -310,9 +326,9 @@ Where two requests can meet on one resource, the outcome is fixed as follows.
    commit while both banks hold blocks         the copy waits until the idle bank's blocks have
                                                left the collector
    second commit while one is pending          ignored; ``COMMIT`` bit 0 shows the pending one
-   ``rst_n`` against any core handshake        no transfer completes on or after the edge at which
-                                               the second synchronizer stage asserts; in-flight
-                                               work, windows, regions and cost buffers are dropped
+   ``rst_n`` against any core handshake        no transfer completes once ``rst_n`` is asserted;
+                                               in-flight work, windows, regions and cost buffers
+                                               are dropped
    ``presetn`` against an APB access           ``apb_pready`` stays low; the access completes once
                                                the APB logic is out of reset
    ``presetn`` against a pending commit        the commit is applied with its committed values or
@@ -322,10 +338,22 @@ Where two requests can meet on one resource, the outcome is fixed as follows.
 8 Resets
 ========
 
-A reset of one domain alone has the following effect.
+Each reset must be low across at least two rising edges of its own clock. A
+shorter pulse can close the core gate while the first synchronizer stage
+misses it; the logic is then not reset, while the core may have taken a
+transfer that the sender did not see, and only a full reset restores the
+streams. At power-on, ``rst_n`` must be released no earlier than four ``pclk``
+cycles after ``presetn`` is asserted, so that the APB logic is in reset before
+the core fetches its first configuration: the fetch handshake's synchronizers
+power up in any state, and one of them can otherwise acknowledge that fetch
+with the power-up contents of the shadow. A reset of one domain alone has the
+following effect.
 
-``rst_n`` closes ``cand_ready``, ``ref_ready``, ``src_ready``, ``res_valid`` and
-the engine handshakes one cycle before the core logic enters reset. The core
+``rst_n`` closes ``cand_ready``, ``ref_ready``, ``src_ready`` and ``res_valid``
+as soon as it is asserted, with no clock edge, so they are also low from
+power-on. The engine handshakes close one cycle before the core logic enters
+reset, at the third or fourth rising edge of ``clk`` after the assertion
+(the fourth when the first stage misses the first edge). The core
 drops all work in flight, every window, region and cost buffer is emptied, and
 the fill counters restart. After release ``ref_ready`` and ``src_ready`` rise in the
 first cycle out of reset. The core fetches the committed configuration, and
@@ -334,8 +362,11 @@ region are complete. A transfer
 offered in the first cycle after release waits until its port is open and then
 completes normally. The APB registers are not touched.
 
-``presetn`` closes ``apb_pready`` one ``pclk`` cycle before the APB logic enters
-reset, and resets the working registers, the committed shadow and the status
+The APB master must share ``presetn``, as the APB protocol has it, so that no
+access is under way while ``presetn`` is asserted. ``apb_pready`` and
+``apb_pslverr`` are not gated and close when the second synchronizer stage is
+asserted, at the second rising edge of ``pclk``. The APB logic enters reset at
+the third or fourth rising edge of ``pclk`` after the assertion. It resets the working registers, the committed shadow and the status
 snapshot. The core keeps running with its banks as they were. An access whose
 setup phase falls in the first cycle after release completes with the reset
 values; status registers read zero until the core's next snapshot arrives.

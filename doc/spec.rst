@@ -341,16 +341,23 @@ enters a 32-entry queue in acceptance order, which the collector reads.
 5.4 Acceptance pacing
 ---------------------
 
-``cand_ready`` comes from a register. It is low in reset, until the core has
-copied the committed configuration, and until the current CTU's reference
-windows and source region are completely filled. It falls after the acceptance
-of a ``first`` candidate until that block's fill is complete, after a ``last``
+``cand_ready`` comes from a register whose input reads no port. The flags of
+a candidate are known only once it is in the input register, so ``cand_ready``
+is low in every cycle that follows one in which it was high. Candidates are
+therefore accepted at most every other cycle, and each decision sees the
+flags of the candidate accepted before it.
+
+``cand_ready`` is low in reset, until the core has copied the committed
+configuration, and until the current CTU's reference windows and source
+region are completely filled. It stays low after the acceptance of a
+``first`` candidate until that block's fill is complete, after a ``last``
 candidate until the next block's window buffer is free in every engine (no
-engine holds or reads a candidate of the block two back), and after an ``end``
-candidate until the next CTU's windows and source region are complete. It is
-also low while the dispatch queue has fewer than two free entries, and while
-four accepted candidates wait in the dispatcher's skid buffer for a descriptor
-slot.
+engine holds or reads a candidate of the block two back), and after an
+``end`` candidate until the next CTU's windows and source region are
+complete. It is also low while the dispatch queue, counting the candidates
+accepted and not yet in it, has no free entry, and while four accepted
+candidates wait in the input register and the dispatcher's skid buffer
+together.
 
 With an engine free, a ``first`` candidate's first window read comes at most 6
 cycles after its acceptance: acceptance (0), window origin (1), top window read
@@ -386,13 +393,42 @@ on SE. ``pclk`` clocks the APB registers only.
 Each reset passes a three-stage synchronizer of its own clock, in assertion and
 in release. The second stage closes the ports of its domain and the third stage
 resets the logic, one cycle later. Nothing but the second stage reads the
-first, which may be metastable. Every flop resets synchronously. The ports that
-are closed are ``cand_ready``, ``ref_ready``, ``src_ready``, ``res_valid``, the
-engine boundary handshakes (``desc_valid``, ``cost_ready`` and the fill valids)
-and, in the APB domain, ``apb_pready``. A port reopens no earlier than the
-first cycle in which its logic is out of reset. The top drives each engine's
-``rst_n`` from the second stage, and the engine registers it at its edge, so
-the engines enter and leave reset in the same cycle as the top's logic.
+first, which may be metastable. Every flop of the logic resets synchronously.
+The ports that are closed are ``cand_ready``, ``ref_ready``, ``src_ready``,
+``res_valid``, the engine boundary handshakes (``desc_valid``, ``cost_ready``
+and the fill valids) and, in the APB domain, ``apb_pready`` and
+``apb_pslverr``. A port reopens no
+earlier than the first cycle in which its logic is out of reset. The top
+drives each engine's ``rst_n`` from the second stage, and the engine registers
+it at its edge, so the engines enter and leave reset in the same cycle as the
+top's logic.
+
+The stages power up in any state and pass a reset on only at clock edges. On
+their own they can hold the second and third stages released for the first
+two edges after power-on, and the port registers can then offer or take a
+transfer from their power-up state while the reset is asserted. The core
+synchronizer therefore also holds a port gate of flops with asynchronous
+reset, cleared by the raw ``rst_n``: one first flop, and one second flop for
+each of ``cand_ready``, ``ref_ready``, ``src_ready`` and ``res_valid``, placed
+beside the output's pin. The gate forces these outputs low from the moment
+``rst_n`` is asserted, with no clock edge, and releases through both flops at
+the edge at which the second stage releases. The APB domain has no gate,
+since its bus master shares ``presetn`` and starts no access while it is
+asserted.
+
+Inside the top each module keeps using its own port register. Whatever it
+takes or sends while the gate is closed is dropped by the logic reset that
+follows. The engine boundary handshakes are not gated, because the engines
+are reset with the top's logic. The gate flops are the only flops with an
+asynchronous reset. Like every synchronizer flop they stay plain and out of
+the scan chains.
+
+A reset must be low across at least two rising edges of its clock. A shorter
+pulse closes the gate for up to two cycles but can be missed by the first
+stage. The logic is then not reset, and may have taken a transfer behind the
+closed gate that the sender did not see, so only a full reset restores the
+streams. When the first stage misses the first edge of a two-edge pulse, the
+logic is in reset for one edge, which is enough for its synchronous reset.
 
 6.3 Configuration
 -----------------
@@ -487,15 +523,72 @@ reference and source fills on the north edge on M5, and APB, ``pclk``,
 
 The engine has M1 and M2 rails, M5 straps at a 2.16 um pitch and M6 straps at
 a 4.32 um pitch, which are its supply pins. The SRAMs' M4 rails are crossed by
-the M5 straps. The top carries M7 straps over each engine, placed from the
-engine's outline at a 10.8 um pitch, and M8 and M9 straps above, with its
-supply pins on M9. Signals route on M2 to M6 in the engine and M2 to M7 at the
-top.
+the M5 straps. Signals route on M2 to M6 in the engine and M2 to M7 at the
+top, so M8 and M9 carry supply alone.
+
+The top repeats the rails and the M5 and M6 straps over its own cells and adds
+the straps below over the whole core. Each pitch is that of one rail, and the
+other rail's straps lie between.
+
+.. table:: Top grid straps
+
+   =====  ==========  ========  ========  ==========================================
+   Layer  Direction   Width um  Pitch um  Use
+   =====  ==========  ========  ========  ==========================================
+   M7     vertical    0.544     10.8      over the top's cells, and over each engine
+   M8     horizontal  1.600     5.4       mesh, 1.1 um between the rails
+   M9     vertical    1.600     5.4       mesh and supply pins, 1.1 um between the rails
+   =====  ==========  ========  ========  ==========================================
+
+Over each engine the top places its own M7 straps from the engine's outline,
+with a ground and a power strap 0.432 um either side of the engine's vertical
+centre line, and feeds the engine where they cross its M6 pins. The M9 straps
+stand 1.35 um either side of the centre line of the west engines. The east
+column lies 161.136 um further on, so its M9 straps fall 0.864 um off that
+position.
+
+The chip feeds the block from a bump array over it, with 20 um pads at a
+43.2 um pitch, VDD and VSS alternating in a checkerboard, and the first VDD
+pad centred at (21.6, 21.6) um. Each pad lands on the M9 straps of its own
+rail. The static drop analysis of the top is fed at the V8 arrays under each
+pad, where an M8 strap of the same rail crosses one of those straps. A feed
+along the whole length of every M9 pin would hide the drop in M8 and M9.
+
+7.5 Drop Budget
+---------------
 
 The static drop budget of 3% per rail is shared as 1% in the engine and 2% at
-the top. The engine's own drop analysis is fed only at the points where the
-top's M7 straps cross its M6 straps, so that the drop along M6 between them is
-counted in the engine.
+the top (14 mV of the 0.7 V typical supply). The engine's own analysis is fed
+at the points where the top's M7 straps cross its M6 straps, so that the drop
+along M6 between them is counted in the engine.
+
+Each engine draws 78.5 mW in the workload, 112 mA a rail over 28,784 um2
+(3.9 uA/um2), and the top as a whole 401 mW. The top's analysis takes an
+engine's current at the middle of each of its 45 M6 pins of a rail, 2.5 mA
+each, so the M7 strap next to the centre line and the M8 straps above it carry
+the engine's whole current. The straps are sized for that case, which is
+harsher than the spread current. M7, M8 and M9 have 0.40 ohm a square, a V7
+cut 8.2 ohm and a V8 cut 6.3 ohm. The table below gives the terms of one rail
+over an engine.
+
+.. table:: Top drop over an engine, one rail
+
+   ===========================  ======================================  ==========  =========
+   Path                         Model                                   Current     Drop mV
+   ===========================  ======================================  ==========  =========
+   M6, centre line to M7 strap  0.432 um at 1.32 ohm/um                 2.5 mA      1.4
+   M7 strap between M8 straps   5.4 um at 0.74 ohm/um, i r p^2 / 8      0.58 mA/um  1.6
+   M8 and M9 mesh to a bump     1.35 ohm a square, I Rs ln(3) / 2 pi    14.6 mA     3.5
+   Total                                                                            6.5 (0.9%)
+   ===========================  ======================================  ==========  =========
+
+A bump of one rail serves 3,732 um2, so it carries 14.6 mA over an engine and
+about 10 mA on average (59 VDD and 58 VSS bumps for 573 mA). With the former
+M7 straps 3.6 um from the centre line and M8 straps 43.2 um apart, the first
+two terms alone exceeded 14 mV. An analysis of the placed top with these
+straps and bump points gave 1.34% on VDD and 1.45% on VSS, over the east
+engines. Bump arrays shifted by a quarter or half a pitch gave 0.99% to 1.34%
+on VDD.
 
 8 Timing
 ========
@@ -520,8 +613,8 @@ The paths below set the pipeline, and each has its own register stage.
    per-weight accumulation over a block's rows   one-cycle loop
    top window read and 48-to-25 aligner          one cycle
    top to engine wire (up to about 350 um)       one cycle, registered at both ends
-   candidate flags to the ``cand_ready``         about 230 ps after the 65% input delay
-   register
+   candidate port to the input register          the register alone; ``cand_ready`` reads
+                                                 no port
    ============================================  ===========================================
 
 Port budgets count from the mean clock arrival at the level's registers, and

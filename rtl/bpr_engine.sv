@@ -373,10 +373,20 @@ module bpr_engine
 
   // ---- assertions ----------------------------------------------------------
 
+  // Flops power up in any state, so checks start with the first reset.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // No handshake pulse leaves in a cycle that follows a reset edge, so no
   // transfer completes while the engine is in reset.
 
-  assert property (@(posedge clk) !reset_n |=> !desc_ready && !cost_valid && !done_valid)
+  assert property (@(posedge clk) disable iff (!reset_seen)
+    !reset_n |=> !desc_ready && !cost_valid && !done_valid)
     else $error("engine handshake active in reset");
 
 endmodule

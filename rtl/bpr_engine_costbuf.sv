@@ -124,15 +124,24 @@ module bpr_engine_costbuf
 
   // ---- assertions ----------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  // Flops power up in any state, so checks start with the first reset.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     rst_n && $past(rst_n) && request |-> !pending && !reading && !read_done)
     else $error("cost request before the last one was sent");
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     rst_n && $past(rst_n) && word_valid |-> word[63:60] == write_addr[3:0])
     else $error("cost word out of order");
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     rst_n && $past(rst_n) && take |-> room)
     else $error("candidate taken without room in the cost buffer");
 

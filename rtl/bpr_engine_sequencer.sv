@@ -323,25 +323,34 @@ module bpr_engine_sequencer
 
   // ---- assertions ----------------------------------------------------------
 
+  // Flops power up in any state, so checks start with the first reset.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A descriptor that reaches an idle engine whose first words are valid is
   // read in the next cycle. A word that becomes valid while the walk waits
   // for it is read in the next cycle, unless a fill write takes the macro.
   // Each check also needs the sampled reset to be off in this cycle and the
-  // one before, so that a random power-up state cannot trip it, and so that a
-  // one-cycle reset cannot either: the disable condition reads current
-  // values, which have already left reset at the edge that ends it.
+  // one before, so that a one-cycle reset cannot trip it: the disable
+  // condition reads current values, which have already left reset at the
+  // edge that ends it.
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     rst_n && $past(rst_n) && desc_arrive && !slot_full && !run_active && !rd_pend && cost_room && ok_l0 && ok_l1
     |=> rd_pend && rd_first)
     else $error("descriptor at an idle engine was not read in the next cycle");
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     rst_n && $past(rst_n) && $past(want && !(ok_l0 && ok_l1)) && want && ok_l0 && ok_l1 && !hold
     |=> rd_pend && rd_addr_l0 == $past(addr_l0) && rd_addr_l1 == $past(addr_l1))
     else $error("valid window word was not read in the next cycle");
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     rst_n && $past(rst_n) && desc_arrive |-> !slot_full)
     else $error("descriptor sent without a credit");
 

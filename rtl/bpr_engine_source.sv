@@ -143,6 +143,15 @@ module bpr_engine_source
 
   // ---- assertions ----------------------------------------------------------
 
+  // Flops power up in any state, so checks start with the first reset.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic next_full;
 
   always_ff @(posedge clk) begin
@@ -153,12 +162,32 @@ module bpr_engine_source
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     rst_n && $past(rst_n) && fetch |-> !pend || taken)
     else $error("source row fetch while the previous one waits");
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     rst_n && $past(rst_n) && taken_q |-> !next_full || row_start)
     else $error("source row fetched before the one ahead of it was used");
+
+  // The tile has no valid bits, so a source row must be read only once the
+  // fill of its block has written it. A fill writes each row of its slot
+  // once, so a second write of a row starts the slot's next fill.
+  logic [63:0] row_filled;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_filled <= '0;
+    end else if (ce_q && we_q) begin
+      if (row_filled[addr_q]) begin
+        row_filled[{addr_q[5:4], 4'd0} +: 16] <= '0;
+      end
+      row_filled[addr_q] <= 1'b1;
+    end
+  end
+
+  a_row_filled: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    ce_q && !we_q |-> row_filled[addr_q])
+    else $error("source row read before the fill of its block wrote it");
 
 endmodule

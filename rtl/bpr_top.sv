@@ -51,24 +51,52 @@ module bpr_top
   // the second stage alone, a one-cycle reset reopened a port at the edge
   // before the logic reset had acted, from state left over from before it.
 
+  logic [3:0] core_port_open;
   logic core_port_rst_n;
   logic core_rst_n;
   logic apb_port_rst_n;
   logic apb_rst_n;
 
-  bpr_reset_sync u_core_reset (
+  bpr_reset_sync #(
+    .GATES       (4)
+  ) u_core_reset (
     .clk         (clk),
     .rst_n       (rst_n),
+    .port_open   (core_port_open),
     .port_rst_n  (core_port_rst_n),
     .logic_rst_n (core_rst_n)
   );
 
-  bpr_reset_sync u_apb_reset (
+  bpr_reset_sync #(
+    .GATES       (0)
+  ) u_apb_reset (
     .clk         (pclk),
     .rst_n       (presetn),
+    .port_open   (),
     .port_rst_n  (apb_port_rst_n),
     .logic_rst_n (apb_rst_n)
   );
+
+  // ---- port gates ----------------------------------------------------------
+
+  // Each handshake output leaves through a gate of its domain, which
+  // closes as soon as the raw reset is asserted. Inside, the modules keep
+  // using their own registers: whatever they take or send while the gate is
+  // closed is dropped by the logic reset that follows.
+
+  logic cand_ready_q;
+  logic ref_ready_q;
+  logic src_ready_q;
+  logic res_valid_q;
+  logic apb_pready_q;
+  logic apb_pslverr_q;
+
+  assign cand_ready  = cand_ready_q & core_port_open[0];
+  assign ref_ready   = ref_ready_q & core_port_open[1];
+  assign src_ready   = src_ready_q & core_port_open[2];
+  assign res_valid   = res_valid_q & core_port_open[3];
+  assign apb_pready  = apb_pready_q;
+  assign apb_pslverr = apb_pslverr_q;
 
   // ---- configuration crossings ---------------------------------------------
 
@@ -135,8 +163,8 @@ module bpr_top
     .apb_paddr            (apb_paddr),
     .apb_pwdata           (apb_pwdata),
     .apb_prdata           (apb_prdata),
-    .apb_pready           (apb_pready),
-    .apb_pslverr          (apb_pslverr),
+    .apb_pready           (apb_pready_q),
+    .apb_pslverr          (apb_pslverr_q),
     .shadow               (shadow),
     .commit_request       (commit_request),
     .fetch_acknowledge    (fetch_acknowledge),
@@ -212,7 +240,7 @@ module bpr_top
     .port_rst_n       (core_port_rst_n),
     .rst_n            (core_rst_n),
     .cand_valid       (cand_valid),
-    .cand_ready       (cand_ready),
+    .cand_ready       (cand_ready_q),
     .cand_data        (cand_data),
     .config_ready     (config_ready),
     .ctu_ready        (ref_complete & src_complete),
@@ -245,7 +273,7 @@ module bpr_top
     .port_rst_n     (core_port_rst_n),
     .rst_n          (core_rst_n),
     .ref_valid      (ref_valid),
-    .ref_ready      (ref_ready),
+    .ref_ready      (ref_ready_q),
     .ref_data       (ref_data),
     .ctu_release    (ctu_release),
     .complete       (ref_complete),
@@ -261,7 +289,7 @@ module bpr_top
     .port_rst_n  (core_port_rst_n),
     .rst_n       (core_rst_n),
     .src_valid   (src_valid),
-    .src_ready   (src_ready),
+    .src_ready   (src_ready_q),
     .src_data    (src_data),
     .ctu_release (ctu_release),
     .complete    (src_complete),
@@ -431,7 +459,7 @@ module bpr_top
     .cost_ready      (engine_cost_ready),
     .cost_valid      (engine_cost_valid),
     .cost_data       (engine_cost_data),
-    .res_valid       (res_valid),
+    .res_valid       (res_valid_q),
     .res_ready       (res_ready),
     .res_data        (res_data),
     .block_end       (block_end),
@@ -585,6 +613,28 @@ module bpr_top
 
   // ---- assertions: no transfer into logic in reset -------------------------
 
+  // Flops power up in any state, so checks on the logic start with the first
+  // reset. The port checks need no such start, since the gates close the
+  // ports from power-on.
+  logic       core_reset_seen = 1'b0;
+  logic [3:0] core_open_cycles;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
+  // The trip checks look up to seven cycles back, so they start only once
+  // the ports have been open that long.
+  always_ff @(posedge clk) begin
+    if (!core_port_rst_n) begin
+      core_open_cycles <= '0;
+    end else if (core_open_cycles != 4'd15) begin
+      core_open_cycles <= core_open_cycles + 4'd1;
+    end
+  end
+
   a_cand_reset: assert property (@(posedge clk) (cand_valid && cand_ready) |-> core_rst_n)
     else $error("candidate taken while the core is in reset");
 
@@ -600,12 +650,16 @@ module bpr_top
   a_apb_reset: assert property (@(posedge pclk) (apb_psel && apb_penable && apb_pready) |-> apb_rst_n)
     else $error("APB access completed while the APB logic is in reset");
 
-  a_engine_out_reset: assert property (@(posedge clk)
+  a_ports_closed: assert property (@(posedge clk) !rst_n |-> !(cand_ready || ref_ready || src_ready || res_valid))
+    else $error("core port open while rst_n is asserted");
+
+  a_engine_out_reset: assert property (@(posedge clk) disable iff (!core_reset_seen)
     ((engine_desc_valid != 4'd0) || (engine_cost_ready != 4'd0)
      || (fill_window_valid != '0) || fill_source_valid) |-> core_rst_n)
     else $error("engine handshake driven while the core is in reset");
 
-  a_engine_in_reset: assert property (@(posedge clk) !core_rst_n |=>
+  a_engine_in_reset: assert property (@(posedge clk) disable iff (!core_reset_seen)
+    !core_rst_n |=>
     ((u_dispatch.desc_ready_q == 4'd0) && (u_dispatch.done_valid_q == 4'd0)
      && (u_collect.cost_valid_q == 4'd0)))
     else $error("engine handshake taken while the core is in reset");
@@ -617,7 +671,7 @@ module bpr_top
   // area row in both lists, even word first.
   for (genvar e = 0; e < 4; e++) begin : g_trip_fill
     for (genvar l = 0; l < 2; l++) begin : g_list
-      a_trip_fill: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+      a_trip_fill: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !core_reset_seen || core_open_cycles < 4'd8)
         ($past(block_start, 3) && $past(core_port_rst_n))
         |-> (fill_window_valid[e][l]
              && fill_window_addr[e][l] == {$past(u_fill.origin_window_row[l], 3), 1'b0}))
@@ -631,14 +685,14 @@ module bpr_top
   // at cycle 5 for a read at cycle 4, and at cycle 7 for a first candidate,
   // which reads at cycle 6 behind its fill words.
   for (genvar e = 0; e < 4; e++) begin : g_trip_read
-    a_trip_read: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+    a_trip_read: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !core_reset_seen || core_open_cycles < 4'd8)
       $past(u_dispatch.in_valid && !u_dispatch.in_first && !u_dispatch.from_skid
             && u_dispatch.in_evaluated && (u_dispatch.idle != 4'd0) && u_dispatch.choice[e], 5)
       |-> (u_dispatch.desc_ready_q[e] || $past(u_dispatch.desc_ready_q[e])
            || $past(u_dispatch.desc_ready_q[e], 2)))
       else $error("candidate on idle engine %0d read later than cycle 4", e);
 
-    a_trip_first_read: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+    a_trip_first_read: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || !core_reset_seen || core_open_cycles < 4'd8)
       $past(u_dispatch.in_valid && u_dispatch.in_first && !u_dispatch.from_skid
             && u_dispatch.in_evaluated && (u_dispatch.idle != 4'd0) && u_dispatch.choice[e], 7)
       |-> (u_dispatch.desc_ready_q[e] || $past(u_dispatch.desc_ready_q[e])

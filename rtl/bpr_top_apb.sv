@@ -201,11 +201,20 @@ module bpr_top_apb #(
 
   // ---- assertions ----------------------------------------------------------
 
-  a_shadow_held: assert property (@(posedge pclk) disable iff (rst_n !== 1'b1)
+  // Flops power up in any state, so checks start with the first reset.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_shadow_held: assert property (@(posedge pclk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (commit_request & ~commit_acknowledge) |=> $stable(shadow))
     else $error("committed shadow changed before the acknowledge");
 
-  a_no_commit_in_fetch: assert property (@(posedge pclk) disable iff (rst_n !== 1'b1)
+  a_no_commit_in_fetch: assert property (@(posedge pclk) disable iff (rst_n !== 1'b1 || !reset_seen)
     fetch_acknowledge |-> ~commit)
     else $error("commit started during a fetch");
 

@@ -116,34 +116,33 @@ module bpr_top_cand
 
   // ---- ready register ------------------------------------------------------
 
-  // Only the flags of the candidate taken in this cycle pass through logic
-  // on their way to the register, to fit the late input arrival. Everything
-  // else comes from registers.
+  // No port reaches the register. The flags of a candidate are known only
+  // once it sits in the input register, so the ready falls for one cycle
+  // after every cycle in which it was high, and the next decision sees the
+  // flags of whatever was taken. At most one candidate is then unseen by a
+  // decision: the one the register lets in next.
   //
   // The input register and the skid entries behind it hold at most
   // SKID_DEPTH candidates that wait for dispatch. The queue test counts every
-  // candidate that is ahead of the collector queue, and leaves room for the
-  // one that may be taken in this cycle and the one the register may still
-  // let in. The queue's occupancy comes as a thermometer, so the test reads
-  // the bit for the room left after the candidates ahead.
+  // candidate that is ahead of the collector queue and leaves room for one
+  // more. The queue's occupancy comes as a thermometer, so the test reads the
+  // bit for the room left after the candidates ahead.
 
   logic [SW:0]   pending;
   logic [SW+1:0] ahead;
-  logic          pending_full;
   logic          queue_room;
   logic          ready_state;
 
-  assign pending      = skid_count + (SW+1)'(in_valid);
-  assign pending_full = pending == (SW+1)'(SKID_DEPTH - 1);
-  assign ahead        = (SW+2)'(pending) + (SW+2)'(dispatch_pending);
-  assign ready_state  = config_ready & ctu_ready & ~wait_fill & ~wait_buffer & ~wait_ctu
-                      & queue_room & (pending < (SW+1)'(SKID_DEPTH));
+  assign pending     = skid_count + (SW+1)'(in_valid);
+  assign ahead       = (SW+2)'(pending) + (SW+2)'(dispatch_pending);
+  assign ready_state = config_ready & ctu_ready & ~wait_fill & ~wait_buffer & ~wait_ctu
+                     & queue_room & (pending < (SW+1)'(SKID_DEPTH));
 
   always_comb begin
     queue_room = 1'b0;
     for (int i = 0; i <= SKID_DEPTH + 1; i++) begin
       if (ahead == (SW+2)'(i)) begin
-        queue_room = ~queue_occupied[QUEUE_DEPTH - 2 - i];
+        queue_room = ~queue_occupied[QUEUE_DEPTH - 1 - i];
       end
     end
   end
@@ -152,20 +151,39 @@ module bpr_top_cand
     if (!port_rst_n || !rst_n) begin
       cand_ready <= 1'b0;
     end else begin
-      cand_ready <= ready_state
-                  & ~(accept & (cand_data[CAND_FIRST] | cand_data[CAND_LAST]
-                              | cand_data[CAND_END] | pending_full));
+      cand_ready <= ready_state & ~cand_ready;
     end
   end
 
   // ---- assertions ----------------------------------------------------------
 
-  a_fill_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Flops power up in any state, so checks start with the first reset.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_ready_gap: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    cand_ready |=> ~cand_ready)
+    else $error("cand_ready high in two cycles running");
+
+  a_paced: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    accept |-> (config_ready & ctu_ready & ~wait_fill & ~wait_buffer & ~wait_ctu))
+    else $error("candidate accepted while the pacing holds the port closed");
+
+  a_fill_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (accept & cand_data[CAND_FIRST]) |-> ~wait_fill)
     else $error("first candidate accepted while a block fill runs");
 
-  a_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     accept |-> (pending < (SW+1)'(SKID_DEPTH)))
     else $error("candidate accepted with the skid buffer full");
+
+  a_queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    accept |-> queue_room)
+    else $error("candidate accepted without room in the collector queue");
 
 endmodule

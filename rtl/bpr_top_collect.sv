@@ -448,19 +448,28 @@ module bpr_top_collect
 
   // ---- assertions ----------------------------------------------------------
 
-  a_word_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Flops power up in any state, so checks start with the first reset.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_word_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     word_valid |-> (word[63:60] == word_count))
     else $error("cost words out of block order");
 
-  a_no_stray_word: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_no_stray_word: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     ((cost_valid_q & ~(receive_busy ? (4'd1 << receive_engine) : 4'd0)) == 4'd0))
     else $error("cost word from an engine that was not asked");
 
-  a_result_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_result_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     emit_pending |-> ~res_valid)
     else $error("result register overwritten");
 
-  a_copy_done: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_copy_done: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     copy |-> ~issuing & ~s1_valid & ~s2_valid & ~resolve_evaluated)
     else $error("finishing registers overwritten");
 

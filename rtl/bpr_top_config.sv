@@ -174,15 +174,24 @@ module bpr_top_config
 
   // ---- assertions ----------------------------------------------------------
 
-  a_bank_in_use: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Flops power up in any state, so checks start with the first reset.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_bank_in_use: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     commit_now |-> (blocks[~active_bank] == 6'd0))
     else $error("commit copied into a bank that blocks still use");
 
-  a_stamp_active: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_stamp_active: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     commit_now |-> ~(block_start & (block_start_bank == ~active_bank)))
     else $error("commit copied into the bank of a block just started");
 
-  a_block_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_block_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     block_end |-> (blocks[block_end_bank] != 6'd0))
     else $error("block ended in a bank with no block in flight");
 

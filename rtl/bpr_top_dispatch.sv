@@ -395,29 +395,38 @@ module bpr_top_dispatch
 
   // ---- assertions ----------------------------------------------------------
 
+  // Flops power up in any state, so checks start with the first reset.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A candidate that finds nothing ahead of it and an idle engine leaves the
   // top's descriptor register two cycles after acceptance.
-  a_trip_descriptor: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_trip_descriptor: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     ($past(in_valid & ~from_skid & in_evaluated & (idle != 4'd0) & rst_n, 2)
      & $past(port_rst_n))
     |-> (desc_valid != 4'd0))
     else $error("descriptor of a candidate with an idle engine was late");
 
-  a_skid_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_skid_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     in_valid |-> (skid_count < (SW+1)'(SKID_DEPTH)))
     else $error("skid buffer overflow");
 
-  a_credit_spent: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_credit_spent: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     go |-> ((choice & credit) != 4'd0))
     else $error("descriptor sent without a credit");
 
-  a_credit_return: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_credit_return: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (desc_ready_q & credit) == 4'd0)
     else $error("descriptor credit returned twice");
 
   for (genvar e = 0; e < 4; e++) begin : g_assert
     for (genvar b = 0; b < 2; b++) begin : g_buffer
-      a_done_counted: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      a_done_counted: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
         (done_valid_q[e] & (done_buf_q[e] == b[0])) |-> (in_flight[b][e] != 2'd0))
         else $error("engine %0d reported a candidate of buffer %0d that was never sent", e, b);
     end

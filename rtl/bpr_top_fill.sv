@@ -436,15 +436,24 @@ module bpr_top_fill
 
   // ---- assertions ----------------------------------------------------------
 
-  a_start_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Flops power up in any state, so checks start with the first reset.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_start_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     start |-> ~window_active & ~source_active & ~read_valid)
     else $error("block fill started while another one runs");
 
-  a_source_first: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_source_first: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (read_valid & read_last) |-> ~source_active & ~source_read_valid)
     else $error("window fill ended before the source rows");
 
-  a_first_word: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_first_word: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (issue & first_step) |-> (step == 6'd0) & ~half)
     else $error("first fill step is not the first row's even word");
 

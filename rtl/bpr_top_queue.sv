@@ -66,11 +66,22 @@ module bpr_top_queue #(
     end
   end
 
-  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // ---- assertions ----------------------------------------------------------
+
+  // Flops power up in any state, so checks start with the first reset.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     push |-> !occupied[DEPTH-1] || pop)
     else $error("candidate queue overflow");
 
-  a_no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     pop |-> head_valid)
     else $error("candidate queue underflow");
 

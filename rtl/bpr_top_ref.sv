@@ -154,11 +154,20 @@ module bpr_top_ref
 
   // ---- assertions ----------------------------------------------------------
 
-  a_no_read_in_fill: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Flops power up in any state, so checks start with the first reset.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_no_read_in_fill: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     read |-> complete & ~beat_valid)
     else $error("top window read while the windows are being written");
 
-  a_release_complete: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_release_complete: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     ctu_release |-> complete)
     else $error("CTU released before its windows were complete");
 
