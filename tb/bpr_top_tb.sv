@@ -172,8 +172,9 @@ module bpr_top_tb;
 
   // ---- reset mirrors -------------------------------------------------------
 
-  // Three flops per domain follow the reset as the synchronizers see it, so
-  // the bench knows in which cycle each port must be closed.
+  // Three flops per domain follow the reset as the synchronizers see it. A
+  // port is closed from the assertion of its raw reset until all three have
+  // released, which is the first cycle in which its logic is out of reset.
   logic core_sync1 = 1'b1;
   logic core_sync2 = 1'b1;
   logic core_sync3 = 1'b1;
@@ -192,6 +193,14 @@ module bpr_top_tb;
     apb_sync2 <= apb_sync1;
     apb_sync3 <= apb_sync2;
   end
+
+  function automatic bit core_port_closed();
+    return !(rst_n && core_sync1 && core_sync2 && core_sync3);
+  endfunction
+
+  function automatic string core_closed_text();
+    return rst_n ? "after rst_n, before the core logic is out of reset" : "while rst_n is asserted";
+  endfunction
 
   // ---- random numbers ------------------------------------------------------
 
@@ -229,6 +238,7 @@ module bpr_top_tb;
   int checked_src_beats  = 0;
   int checked_handshake  = 0;
   int checked_closed     = 0;
+  int checked_gates      = 0;
   int checked_pacing     = 0;
   int checked_apb        = 0;
   int checked_status     = 0;
@@ -247,8 +257,8 @@ module bpr_top_tb;
              checked_candidates, checked_ref_beats, checked_src_beats);
     $display("CHECKED handshake and pacing rules in %0d cycles, %0d pacing events",
              checked_handshake, checked_pacing);
-    $display("CHECKED ports closed in %0d cycles over %0d core resets and %0d APB resets",
-             checked_closed, core_resets, apb_resets);
+    $display("CHECKED ports closed in %0d cycles over %0d core resets and %0d APB resets, gates %0d times",
+             checked_closed, core_resets, apb_resets, checked_gates);
     $display("CHECKED APB accesses %0d, status reads %0d (%0d with busy engines), commits %0d, %0d of them ignored",
              checked_apb, checked_status, checked_busy, checked_commits, checked_ignored);
   endfunction
@@ -810,11 +820,12 @@ module bpr_top_tb;
 
     cycle++;
 
-    // transfers at this edge
-    cand_fire = cand_valid && seen_cand_ready;
-    ref_fire  = ref_valid && seen_ref_ready;
-    src_fire  = src_valid && seen_src_ready;
-    res_fire  = seen_res_valid && res_ready;
+    // Transfers at this edge. A port seen open before rst_n was asserted is
+    // closed by its gate at the edge, so nothing completes there.
+    cand_fire = cand_valid && seen_cand_ready && core_sync1;
+    ref_fire  = ref_valid && seen_ref_ready && core_sync1;
+    src_fire  = src_valid && seen_src_ready && core_sync1;
+    res_fire  = seen_res_valid && res_ready && core_sync1;
     if (cand_fire)
       accept_candidate();
     if (ref_fire)
@@ -843,16 +854,16 @@ module bpr_top_tb;
     end
 
     // ports closed by reset
-    if (checks_armed && !core_sync3) begin
+    if (core_port_closed()) begin
       checked_closed++;
       if (cand_ready)
-        fail("cand_ready high while the core logic is in reset");
+        fail($sformatf("cand_ready high %s", core_closed_text()));
       if (ref_ready)
-        fail("ref_ready high while the core logic is in reset");
+        fail($sformatf("ref_ready high %s", core_closed_text()));
       if (src_ready)
-        fail("src_ready high while the core logic is in reset");
+        fail($sformatf("src_ready high %s", core_closed_text()));
       if (res_valid)
-        fail("res_valid high while the core logic is in reset");
+        fail($sformatf("res_valid high %s", core_closed_text()));
     end
     if (checks_armed && core_sync3 && core_up_cycles == 2 && rst_n) begin
       if (!ref_ready)
@@ -861,8 +872,8 @@ module bpr_top_tb;
         fail("src_ready still low in the second cycle out of reset");
     end
 
-    // result handshake
-    if (checks_armed && core_sync3) begin
+    // result handshake, abandoned when rst_n comes
+    if (checks_armed && !core_port_closed()) begin
       checked_handshake++;
       if (seen_res_valid && !res_ready) begin
         if (!res_valid)
@@ -879,10 +890,10 @@ module bpr_top_tb;
                      cand_ctu, ref_done[cand_ctu], src_done[cand_ctu]));
 
     // fill ports open from a CTU's first beat to its last
-    if (checks_armed && core_sync3 && ref_beat > 0 && !ref_ready)
+    if (checks_armed && !core_port_closed() && ref_beat > 0 && !ref_ready)
       fail($sformatf("ref_ready low after %0d of the %0d beats of CTU %0d", ref_beat, REF_BEATS_CTU,
                      ref_plan[0]));
-    if (checks_armed && core_sync3 && src_beat > 0 && !src_ready)
+    if (checks_armed && !core_port_closed() && src_beat > 0 && !src_ready)
       fail($sformatf("src_ready low after %0d of the %0d beats of CTU %0d", src_beat, SRC_BEATS,
                      src_plan[0]));
 
@@ -986,8 +997,8 @@ module bpr_top_tb;
     if (!apb_sync3) begin
       if (apb_armed)
         checked_closed++;
-      if (apb_armed && apb_pready)
-        fail("apb_pready high while the APB logic is in reset");
+      if (apb_armed && (apb_pready || apb_pslverr))
+        fail($sformatf("apb_pready %b apb_pslverr %b while the APB logic is in reset", apb_pready, apb_pslverr));
       apb_armed      = 1'b1;
       apb_last_reset = apb_cycle;
       if (!apb_in_reset) begin
@@ -1289,6 +1300,30 @@ module bpr_top_tb;
     bank_known  = 1'b1;
     bank_expect = value[20];
   endtask
+
+  // ---- port gates ----------------------------------------------------------
+
+  // The gate closes the core handshake outputs as soon as rst_n is asserted,
+  // with no clock edge, so they are also checked 10 ps after power-on and
+  // after each assertion, well before the next clock edge.
+  localparam real GATE_CHECK_NS = 0.01;
+
+  function automatic void check_core_gate(string when);
+    checked_gates++;
+    if ({cand_ready, ref_ready, src_ready, res_valid} !== 4'b0000)
+      fail($sformatf("core port open %s: cand_ready %b ref_ready %b src_ready %b res_valid %b", when,
+                     cand_ready, ref_ready, src_ready, res_valid));
+  endfunction
+
+  initial begin
+    #(GATE_CHECK_NS);
+    check_core_gate("at power-on");
+  end
+
+  always @(negedge rst_n) begin
+    #(GATE_CHECK_NS);
+    check_core_gate("10 ps after rst_n fell");
+  end
 
   // ---- resets --------------------------------------------------------------
 
@@ -1638,6 +1673,9 @@ module bpr_top_tb;
     clk_cycles(300);
     if (expect_q.size() != 0)
       fail($sformatf("%0d results missing", expect_q.size()));
+    if (checked_gates != 1 + core_resets)
+      fail($sformatf("gates checked %0d times for %0d core resets and power-on", checked_gates,
+                     core_resets));
     print_summary();
     if (errors == 0)
       $display("BENCH PASS");
@@ -1984,6 +2022,7 @@ module bpr_top_tb;
     int  kind;
     int  target;
     int  base;
+    int  ctu;
 
     start_up();
     commit_config(random_config(0));
@@ -2042,6 +2081,18 @@ module bpr_top_tb;
     // One-cycle resets from one to sixteen cycles before a result.
     short_resets(1, 16);
     wait_idle();
+
+    // rst_n while cand_ready is high
+    add_ctu(DATA_SMOOTH, ctu);
+    do begin
+      @(posedge clk);
+      #(0.5 * clk_period_ns);
+    end while (!cand_ready);
+    rst_n = 1'b0;
+    core_resets++;
+    clk_cycles(6);
+    core_reset_release(0.3);
+    wait_core_up();
     status_quiet_check();
   endtask
 
@@ -2177,7 +2228,9 @@ module bpr_top_tb;
     for (int i = 0; i < 5; i++)
       reg_read(ADDR_WEIGHTS + 12'(4 * i), value);
 
-    // an access in the first cycle after presetn
+    // presetn with apb_pslverr held from an error, then an access in the
+    // first cycle after it
+    reg_read(unmapped[0], value);
     apb_reset_assert(0.7);
     repeat (4)
       @(posedge pclk);
