@@ -99,8 +99,10 @@ set_output_delay {*}$pclk_outside -min 0.0         [get_ports {scan_out[36]}]
 
 set crossing_bound 741.0
 
-# rst_n and presetn are asynchronous and only enter their three-stage
-# synchronizers, so they are bounded in delay and have no hold check.
+# rst_n and presetn are asynchronous. They enter their three-stage
+# synchronizers, and rst_n also clears the port gate flops, whose outputs close
+# the core handshake outputs at once. Every path from them is bounded in
+# delay and has no hold check.
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

@@ -45,9 +45,31 @@ In the routed layout that mean lies 481 ps after the ``clk`` pin at SS and
 4 Power
 =======
 
+The block's supply pins are the M9 straps of its grid, 1.6 um wide at a
+5.4 um pitch per rail over the whole core, VDD and VSS alternating 2.7 um
+apart. The chip feeds them from supply bumps directly above the block, each
+pad joined by V9 arrays to every M9 strap of its own rail that it covers. The
+block's static drop was signed off with the bump array below, so the chip
+must provide it as given, aligned to the block's origin.
+
+.. table:: Supply bumps over the block
+
+   ===========================  ==================================================
+   Item                         Value
+   ===========================  ==================================================
+   pad                          20 um square, on the chip's bump layer
+   pitch                        43.2 um in x and y
+   pattern                      checkerboard, VDD and VSS alternating
+   first VDD pad centre         (21.6, 21.6) um from the block's lower-left corner
+   count                        59 VDD and 58 VSS (9 columns, 13 rows)
+   current                      573 mA per rail, about 15 mA per bump over the
+                                engines and 10 mA on average, at TT
+   ===========================  ==================================================
+
 The static drop budget is 3% per rail, of which the block takes 2% at its top
-level and 1% in each engine. The estimates of the block's SRAM power for IR
-analysis are 6, 4, 3 and 2 mW per 256x256, 256x128, 64x256 and 128x64 macro.
+level and 1% in each engine. The chip's own drop up to the pads comes on top.
+The estimates of the block's SRAM power for IR analysis are 6, 4, 3 and 2 mW
+per 256x256, 256x128, 64x256 and 128x64 macro.
 
 5 Views
 =======

@@ -19,12 +19,14 @@ set setting(bpr_engine.macro_sink_window) 30.0
 set setting(bpr_engine.hold_margin)       5.0
 
 # The top's M7 straps over each engine, placed from the engine's outline.
-# They feed the engine where they cross its M6 supply pins.
+# They feed the engine where they cross its M6 supply pins. The offset puts
+# a ground and a power strap 0.432 um either side of the engine's centre
+# line (74.655 um in), where the top's drop analysis takes its current.
 set setting(engine_straps.layer)          M7
 set setting(engine_straps.width)          0.544
 set setting(engine_straps.spacing)        0.320
 set setting(engine_straps.pitch)          10.800
-set setting(engine_straps.offset)         5.400
+set setting(engine_straps.offset)         9.423
 
 # ---- top --------------------------------------------------------------------
 
@@ -40,7 +42,23 @@ set setting(bpr_top.supply_layer)         M9
 set setting(bpr_top.engine_net_layers)    {M4 M7}
 set setting(bpr_top.signal_wire_layers)   {M4 M5}
 
-# Clock trees and repair, in ps.
+# The chip's supply bumps over the top, VDD and VSS alternating in a
+# checkerboard from a VDD bump at (offset, offset). In um.
+set setting(bpr_top.bump_pitch)           43.200
+set setting(bpr_top.bump_size)            20.000
+set setting(bpr_top.bump_offset)          21.600
+
+# Fill repeaters: widest spacing of the trunks over the upper engines and
+# how far past the array's outer edge they may run, in um, and the layers of
+# the nets from the repeaters to the engine pins.
+set setting(bpr_top.fill_trunk_pitch)     0.240
+set setting(bpr_top.fill_trunk_reach)     40.0
+set setting(bpr_top.fill_stub_layers)     {M2 M6}
+
+# Clock trees and repair, in ps. Each ps of hold margin costs the candidate
+# ports about 2 ps of setup at SS, so the margin is kept small. The repairs
+# after the tree leave out the RVT buffers.
 set setting(bpr_top.clock_skew)           20.0
 set setting(bpr_top.macro_sink_window)    30.0
-set setting(bpr_top.hold_margin)          5.0
+set setting(bpr_top.hold_margin)          2.0
+set setting(bpr_top.repair_barred_cells)  {BUF*_ASAP7_75t_R}

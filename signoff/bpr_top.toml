@@ -3,7 +3,9 @@
 # Sign-off of the top level
 # ----------------------------------------------------------------------------
 
-include = "signoff/bpr_top.limits.toml"
+# The feed points of the static drop analysis, where the chip's bumps land on
+# the M9 straps, are written by the flow.
+include = ["signoff/bpr_top.limits.toml", "build/bpr_top/power_sources.toml"]
 design  = "design.json"
 
 # The top times four engine views and 2.4 million filler instances, so every

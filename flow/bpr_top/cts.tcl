@@ -73,6 +73,12 @@ flow_constraints
 
 # ---- repair -----------------------------------------------------------------
 
+# Hold delay on the candidate port paths is bought at FF and paid at SS, where
+# an RVT buffer takes about 2.3 times its FF delay and an LVT one about 2.1
+# times. The repairs after the tree, whose setup pass pads hold too, take LVT
+# buffers only.
+set_dont_use [flow_setting repair_barred_cells]
+
 estimate_parasitics -placement
 flow_step repair_design
 repair_timing -setup

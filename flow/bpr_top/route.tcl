@@ -37,10 +37,19 @@ estimate_parasitics -global_routing
 
 # ---- repair -----------------------------------------------------------------
 
+# LVT repair buffers only, as after the tree.
+set_dont_use [flow_setting repair_barred_cells]
+
+# The routed wires to the engines' pins came out up to 3% over the pins' slew
+# limit after repair on the placement estimates, so this repair keeps a margin.
 global_route -start_incremental
-flow_step repair_design
+flow_step repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup
-repair_timing -hold -hold_margin [flow_setting hold_margin]
+
+# On the candidate ports setup at SS and hold at FF leave almost no room, and
+# the hold repair gave way to setup there, which left hold short by 13 ps at
+# FF. Hold is repaired in full, because a hold miss does not go with the clock.
+repair_timing -hold -hold_margin [flow_setting hold_margin] -allow_setup_violations
 detailed_placement
 global_route -end_incremental
 check_placement
