@@ -540,3 +540,111 @@ signoff:
 
 $(foreach level,$(LEVELS),$(level)-signoff): %-signoff: %-gds
 	signoff run $(SIGNOFF_CONFIG_$*) --out $(BUILD)/signoff/$* -j $(THREADS)
+
+# ---- timing ECO -------------------------------------------------------------
+
+# The engine's 714 ps bin comes from timing ECO rounds on the routed database
+# of the 741 ps base, which stays as it is. Each round starts from the one
+# before it, the first from the base, and the last writes final.* into
+# build/bpr_engine_eco. A round passes only if it touched at most ECO_LIMIT
+# percent of the cells it started from. The rounds and their checks run at a
+# thread count of their own, so that a round repeats exactly and the base's
+# stamps still hold.
+ECO_DIR     = $(BUILD)/bpr_engine_eco
+ECO_ROUNDS  := 1
+ECO_THREADS := 3
+ECO_LIMIT   := 4
+
+eco_last     = $(lastword $(ECO_ROUNDS))
+eco_previous = $(word $(1),0 $(ECO_ROUNDS))
+eco_out      = $(if $(filter $(1),$(eco_last)),final,round$(1))
+eco_start    = $(if $(filter 1,$(1)),$(BUILD)/bpr_engine/final,$(ECO_DIR)/$(call eco_out,$(call eco_previous,$(1))))
+eco_after    = $(if $(filter 1,$(1)),bpr_engine-route,bpr_engine-eco-round$(call eco_previous,$(1)))
+eco_stamp    = $(if $(filter 1,$(1)),$(BUILD)/bpr_engine/route.sha256,$(ECO_DIR)/eco_round$(call eco_previous,$(1)).sha256)
+
+# $(call eco_run,LOG,SETTINGS)
+eco_run = LEVEL=bpr_engine BUILD_DIR=$(ECO_DIR) ENGINE_BUILD_DIR=$(BUILD)/bpr_engine FLOW_HOOKS=tools/layout_hooks.tcl $(2) \
+  $(LAYOUT) -exit -no_init -threads $(ECO_THREADS) flow/bpr_engine/eco.tcl > $(ECO_DIR)/$(1).log 2>&1
+
+# $(call eco_round,ROUND)
+define eco_round
+eco_round$(1)_inputs  = $(call eco_stamp,$(1)) $$(SDC_FILES_bpr_engine) $$(FLOW_COMMON) flow/clock_tree.tcl \
+                        flow/bpr_engine/eco.tcl scripts/eco_count.py
+eco_round$(1)_outputs = $(addprefix $(call eco_out,$(1)),.odb .def .spef .v) eco_round$(1)_report.txt eco_round$(1)_count.txt
+
+.PHONY: bpr_engine-eco-round$(1)
+bpr_engine-eco-round$(1): $(call eco_after,$(1))
+	$$(call stage,bpr_engine_eco,eco_round$(1),$$(call eco_run,eco_round$(1),ECO_START=$(call eco_start,$(1)) \
+	  ECO_ROUND=eco_round$(1) ECO_OUT=$(call eco_out,$(1))) && python3 scripts/eco_count.py --round eco_round$(1) \
+	  --start $(call eco_start,$(1)).def --end $$(ECO_DIR)/$(call eco_out,$(1)).def --limit $$(ECO_LIMIT) \
+	  --result $$(ECO_DIR)/eco_round$(1)_count.txt > $$(ECO_DIR)/eco_round$(1)_count.log 2>&1)
+endef
+
+$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round))))
+
+# The abstract and a timing view for each corner of the last round, one
+# session each, as for the base.
+eco_views_inputs  = $(ECO_DIR)/eco_round$(eco_last).sha256 $(SDC_FILES_bpr_engine) $(FLOW_COMMON) flow/clock_tree.tcl \
+                    flow/bpr_engine/eco.tcl
+eco_views_outputs = bpr_engine.lef bpr_engine_ss.lib bpr_engine_tt.lib bpr_engine_ff.lib
+
+eco_view_run = $(call eco_run,eco_views_$(1),ECO_START=$(ECO_DIR)/final ECO_VIEW_CORNER=$(1))
+
+.PHONY: bpr_engine-eco-views
+bpr_engine-eco-views: bpr_engine-eco-round$(eco_last)
+	$(call stage,bpr_engine_eco,eco_views,$(call eco_view_run,ss) && $(call eco_view_run,tt) && $(call eco_view_run,ff))
+
+# Repair may bring in SLVT cells, so their layouts are streamed too.
+ECO_GDS_LAYOUTS := $(call kit_list,kit_cell_gds {L R SL})
+ECO_GDS_LEFS    := $(call kit_list,kit_tech_lef) $(call kit_list,kit_cell_lef {L R SL}) $(call kit_list,kit_macro_lef bpr_engine)
+
+eco_gds_inputs  = $(ECO_DIR)/eco_round$(eco_last).sha256 flow/gds.py flow/kit.tcl
+eco_gds_outputs = final.gds
+
+.PHONY: bpr_engine-eco-gds
+bpr_engine-eco-gds: bpr_engine-eco-round$(eco_last)
+	$(call stage,bpr_engine_eco,eco_gds,klayout -zz -r flow/gds.py -rd routed=$(ECO_DIR)/final.def -rd out=$(ECO_DIR)/final.gds \
+	  -rd tech=$(call kit_list,kit_layer_map) -rd lefs="$(ECO_GDS_LEFS)" -rd layouts="$(ECO_GDS_LAYOUTS)" \
+	  -rd empty="$(call kit_list,set kit_empty_cells)" > $(ECO_DIR)/eco_gds.log 2>&1)
+
+.PHONY: bpr_engine-eco
+bpr_engine-eco: bpr_engine-eco-views bpr_engine-eco-gds
+
+# Each round's netlist, written from its DEF, is proved equal to the RTL as
+# bpr_engine-equivalence-final does it, its chains are shifted and its SLVT
+# share is held to the limit. Like the other checks, these read what exists
+# and build nothing. Results go to build/bpr_engine_eco/eco_roundN_*.txt.
+eco_check_dir = $(ECO_DIR)/checks/round$(1)
+
+# $(call eco_check,ROUND)
+define eco_check
+.PHONY: bpr_engine-eco-check-round$(1)
+bpr_engine-eco-check-round$(1): EQ_FLAVOURS = L R SL
+bpr_engine-eco-check-round$(1): THREADS = $$(ECO_THREADS)
+bpr_engine-eco-check-round$(1):
+	$$(call need_file,$$(ECO_DIR)/$(call eco_out,$(1)).def)
+	$$(call need_file,$$(BUILD)/bpr_engine/scan_chains.txt)
+	@rm -rf $(call eco_check_dir,$(1)) $$(ECO_DIR)/eco_round$(1)_scan_shift.txt $$(ECO_DIR)/eco_round$(1)_slvt.txt
+	@mkdir -p $(call eco_check_dir,$(1))/scan_shift
+	$$(call write_netlist,bpr_engine,$$(ECO_DIR)/$(call eco_out,$(1)).def,$(call eco_check_dir,$(1))/bpr_engine.v)
+	$$(call equivalence_run,bpr_engine,$(call eco_check_dir,$(1))/bpr_engine.v,eco_round$(1),scan_out)
+	python3 scripts/gate_models.py $(call eco_check_dir,$(1))/cells.v
+	python3 scripts/scan_shift.py bench --level bpr_engine --netlist $(call eco_check_dir,$(1))/bpr_engine.v \
+	  --chains $$(BUILD)/bpr_engine/scan_chains.txt --clocks $$(CLOCKS_bpr_engine) --out $(call eco_check_dir,$(1))/scan_shift
+	$$(call netlist_sim_run,scan_shift_bench,$(call eco_check_dir,$(1))/cells.v $$(MACRO_MODELS_bpr_engine) \
+	  $(call eco_check_dir,$(1))/bpr_engine.v $(call eco_check_dir,$(1))/scan_shift/bench.sv,$(call eco_check_dir,$(1))/scan_shift/sim.log)
+	python3 scripts/scan_shift.py judge --level bpr_engine --out $(call eco_check_dir,$(1))/scan_shift \
+	  --result $$(ECO_DIR)/eco_round$(1)_scan_shift.txt --source $$(ECO_DIR)/$(call eco_out,$(1)).def
+	python3 scripts/slvt_share.py --level bpr_engine --layout $$(ECO_DIR)/$(call eco_out,$(1)).def \
+	  --limit $$(SLVT_LIMIT) --plan $$(SLVT_PLAN) --result $$(ECO_DIR)/eco_round$(1)_slvt.txt
+endef
+
+$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_check,$(round))))
+
+.PHONY: bpr_engine-eco-check
+bpr_engine-eco-check: $(foreach round,$(ECO_ROUNDS),bpr_engine-eco-check-round$(round))
+
+# The whole sign-off of the 714 ps bin.
+.PHONY: bpr_engine-eco-signoff
+bpr_engine-eco-signoff: bpr_engine-eco
+	signoff run signoff/bpr_engine_eco.toml --out $(BUILD)/signoff/eco_engine -j $(ECO_THREADS)

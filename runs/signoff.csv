@@ -12,6 +12,19 @@ bpr_engine,setup_slack_ns,0.015715
 bpr_engine,synth_cells,54436
 bpr_engine,timed_endpoints,51818
 bpr_engine,wire_length_um,409934
+bpr_engine_eco,bench_engine_pair_cycles,184
+bpr_engine_eco,cell_area_um2,9886.35
+bpr_engine_eco,core_area_um2,27324.8
+bpr_engine_eco,die_area_um2,28784
+bpr_engine_eco,excepted_endpoints,0
+bpr_engine_eco,exceptions,2
+bpr_engine_eco,hold_slack_ns,0.006196
+bpr_engine_eco,period_ns,0.714
+bpr_engine_eco,power_mw,80.9879
+bpr_engine_eco,setup_slack_ns,0.011728
+bpr_engine_eco,synth_cells,54436
+bpr_engine_eco,timed_endpoints,51818
+bpr_engine_eco,wire_length_um,410087
 bpr_top,bench_cycles,13683
 bpr_top,bench_pair_cycles,179.43
 bpr_top,bench_samples_per_cycle,2
