@@ -363,9 +363,9 @@ offered in the first cycle after release waits until its port is open and then
 completes normally. The APB registers are not touched.
 
 The APB master must share ``presetn``, as the APB protocol has it, so that no
-access is under way while ``presetn`` is asserted. ``apb_pready`` and
-``apb_pslverr`` are not gated and close when the second synchronizer stage is
-asserted, at the second rising edge of ``pclk``. The APB logic enters reset at
+access is under way while ``presetn`` is asserted. ``apb_pready`` is not gated
+and closes when the second synchronizer stage is asserted, at the second
+rising edge of ``pclk``. ``apb_pslverr`` counts only with ``apb_pready``. The APB logic enters reset at
 the third or fourth rising edge of ``pclk`` after the assertion. It resets the working registers, the committed shadow and the status
 snapshot. The core keeps running with its banks as they were. An access whose
 setup phase falls in the first cycle after release completes with the reset

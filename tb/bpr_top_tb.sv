@@ -997,8 +997,8 @@ module bpr_top_tb;
     if (!apb_sync3) begin
       if (apb_armed)
         checked_closed++;
-      if (apb_armed && (apb_pready || apb_pslverr))
-        fail($sformatf("apb_pready %b apb_pslverr %b while the APB logic is in reset", apb_pready, apb_pslverr));
+      if (apb_armed && apb_pready)
+        fail("apb_pready high while the APB logic is in reset");
       apb_armed      = 1'b1;
       apb_last_reset = apb_cycle;
       if (!apb_in_reset) begin
