@@ -450,12 +450,23 @@ proc audit_fanout {port} {
   return $loads
 }
 
+# Asynchronous set and clear pins of flops, whose recovery and removal checks
+# the same delay bound times
+proc audit_async_pin {load} {
+  if {[$load getTypeName] ne "dbITerm"} {
+    return 0
+  }
+  set master [[$load getInst] getMaster]
+  expr {[$master isSequential] && [[$load getMTerm] getName] in {RESETN SETN}}
+}
+
 # Three kinds of endpoint are accepted. An input port that drives nothing is
 # unloaded. In functional mode, a pin fed only from scan_in ports that the
 # constraints false-path is a scan chain head. A pin fed only from ports that
 # the constraints bound in delay and free of hold is an asynchronous input. The
-# repeater trees of those ports must feed untimed endpoints alone, because a
-# logic gate on them would have its paths removed by the same exceptions.
+# repeater trees of those ports must feed untimed endpoints or asynchronous
+# set and clear pins alone, because a logic gate on them would have its paths
+# removed by the same exceptions.
 proc audit_classify {object untimed} {
   global audit_mode
   if {[$object getTypeName] eq "dbBTerm"} {
@@ -485,7 +496,7 @@ proc audit_classify {object untimed} {
       set async 0
     }
     foreach load [audit_fanout $port] {
-      if {![dict exists $untimed $load]} {
+      if {![dict exists $untimed $load] && ![audit_async_pin $load]} {
         if {[$load getTypeName] eq "dbBTerm"} {
           set load "port [$load getName]"
         } else {
