@@ -543,108 +543,147 @@ $(foreach level,$(LEVELS),$(level)-signoff): %-signoff: %-gds
 
 # ---- timing ECO -------------------------------------------------------------
 
-# The engine's 714 ps bin comes from timing ECO rounds on the routed database
-# of the 741 ps base, which stays as it is. Each round starts from the one
-# before it, the first from the base, and the last writes final.* into
-# build/bpr_engine_eco. A round passes only if it touched at most ECO_LIMIT
+# The 714 ps bin of each level comes from timing ECO rounds on the routed
+# database of the 741 ps base, which stays as it is. Each round starts from
+# the one before it, the first from the base, and the last writes final.*
+# into build/LEVEL_eco. A round passes only if it touched at most ECO_LIMIT
 # percent of the cells it started from. The rounds and their checks run at a
 # thread count of their own, so that a round repeats exactly and the base's
-# stamps still hold.
-ECO_DIR     = $(BUILD)/bpr_engine_eco
+# stamps still hold. The top's rounds time the engines by the views of the
+# engine's last round, and its stream takes in the engine's.
+ECO_LEVELS  := bpr_engine bpr_top
 ECO_ROUNDS  := 1
 ECO_THREADS := 3
 ECO_LIMIT   := 4
 
+eco_dir = $(BUILD)/$(1)_eco
+
+eco_engine_dir_bpr_engine = $(BUILD)/bpr_engine
+eco_engine_dir_bpr_top    = $(BUILD)/bpr_engine_eco
+
+eco_round_after_bpr_top = bpr_engine-eco-views
+eco_round_extra_bpr_top = $(BUILD)/bpr_engine_eco/eco_views.sha256
+eco_views_extra_bpr_top = $(BUILD)/bpr_engine_eco/eco_views.sha256
+eco_gds_after_bpr_top   = bpr_engine-eco-gds
+eco_gds_extra_bpr_top   = $(BUILD)/bpr_engine_eco/eco_gds.sha256
+
 eco_last     = $(lastword $(ECO_ROUNDS))
 eco_previous = $(word $(1),0 $(ECO_ROUNDS))
 eco_out      = $(if $(filter $(1),$(eco_last)),final,round$(1))
-eco_start    = $(if $(filter 1,$(1)),$(BUILD)/bpr_engine/final,$(ECO_DIR)/$(call eco_out,$(call eco_previous,$(1))))
-eco_after    = $(if $(filter 1,$(1)),bpr_engine-route,bpr_engine-eco-round$(call eco_previous,$(1)))
-eco_stamp    = $(if $(filter 1,$(1)),$(BUILD)/bpr_engine/route.sha256,$(ECO_DIR)/eco_round$(call eco_previous,$(1)).sha256)
 
-# $(call eco_run,LOG,SETTINGS)
-eco_run = LEVEL=bpr_engine BUILD_DIR=$(ECO_DIR) ENGINE_BUILD_DIR=$(BUILD)/bpr_engine FLOW_HOOKS=tools/layout_hooks.tcl $(2) \
-  $(LAYOUT) -exit -no_init -threads $(ECO_THREADS) flow/bpr_engine/eco.tcl > $(ECO_DIR)/$(1).log 2>&1
+# Start, prerequisite and stamp of a round: $(call eco_start,LEVEL,ROUND)
+eco_start = $(if $(filter 1,$(2)),$(BUILD)/$(1)/final,$(call eco_dir,$(1))/$(call eco_out,$(call eco_previous,$(2))))
+eco_after = $(if $(filter 1,$(2)),$(1)-route,$(1)-eco-round$(call eco_previous,$(2)))
+eco_stamp = $(if $(filter 1,$(2)),$(BUILD)/$(1)/route.sha256,$(call eco_dir,$(1))/eco_round$(call eco_previous,$(2)).sha256)
 
-# $(call eco_round,ROUND)
+# Both levels' stages share their names, so their inputs are looked up by
+# the level that leads the target's name.
+eco_level = $(firstword $(subst -, ,$@))
+
+# $(call eco_run,LEVEL,LOG,SETTINGS)
+eco_run = LEVEL=$(1) BUILD_DIR=$(call eco_dir,$(1)) ENGINE_BUILD_DIR=$(eco_engine_dir_$(1)) FLOW_HOOKS=tools/layout_hooks.tcl $(3) \
+  $(LAYOUT) -exit -no_init -threads $(ECO_THREADS) flow/$(1)/eco.tcl > $(call eco_dir,$(1))/$(2).log 2>&1
+
+# $(call eco_round_inputs_of,LEVEL,ROUND)
+eco_round_inputs_of = $(call eco_stamp,$(1),$(2)) $(SDC_FILES_$(1)) $(FLOW_COMMON) flow/clock_tree.tcl flow/$(1)/eco.tcl \
+                      scripts/eco_count.py $(eco_round_extra_$(1))
+
+# $(call eco_round,LEVEL,ROUND)
 define eco_round
-eco_round$(1)_inputs  = $(call eco_stamp,$(1)) $$(SDC_FILES_bpr_engine) $$(FLOW_COMMON) flow/clock_tree.tcl \
-                        flow/bpr_engine/eco.tcl scripts/eco_count.py
-eco_round$(1)_outputs = $(addprefix $(call eco_out,$(1)),.odb .def .spef .v) eco_round$(1)_report.txt eco_round$(1)_count.txt
+eco_round$(2)_inputs  = $$(call eco_round_inputs_of,$$(eco_level),$(2))
+eco_round$(2)_outputs = $(addprefix $(call eco_out,$(2)),.odb .def .spef .v) eco_round$(2)_report.txt eco_round$(2)_count.txt
 
-.PHONY: bpr_engine-eco-round$(1)
-bpr_engine-eco-round$(1): $(call eco_after,$(1))
-	$$(call stage,bpr_engine_eco,eco_round$(1),$$(call eco_run,eco_round$(1),ECO_START=$(call eco_start,$(1)) \
-	  ECO_ROUND=eco_round$(1) ECO_OUT=$(call eco_out,$(1))) && python3 scripts/eco_count.py --round eco_round$(1) \
-	  --start $(call eco_start,$(1)).def --end $$(ECO_DIR)/$(call eco_out,$(1)).def --limit $$(ECO_LIMIT) \
-	  --result $$(ECO_DIR)/eco_round$(1)_count.txt > $$(ECO_DIR)/eco_round$(1)_count.log 2>&1)
+.PHONY: $(1)-eco-round$(2)
+$(1)-eco-round$(2): $(call eco_after,$(1),$(2)) $(eco_round_after_$(1))
+	$$(call stage,$(1)_eco,eco_round$(2),$$(call eco_run,$(1),eco_round$(2),ECO_START=$(call eco_start,$(1),$(2)) \
+	  ECO_ROUND=eco_round$(2) ECO_OUT=$(call eco_out,$(2))) && python3 scripts/eco_count.py --round eco_round$(2) \
+	  --start $(call eco_start,$(1),$(2)).def --end $(call eco_dir,$(1))/$(call eco_out,$(2)).def --limit $$(ECO_LIMIT) \
+	  --result $(call eco_dir,$(1))/eco_round$(2)_count.txt > $(call eco_dir,$(1))/eco_round$(2)_count.log 2>&1)
 endef
 
-$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round))))
+$(foreach level,$(ECO_LEVELS),$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(level),$(round)))))
 
 # The abstract and a timing view for each corner of the last round, one
-# session each, as for the base.
-eco_views_inputs  = $(ECO_DIR)/eco_round$(eco_last).sha256 $(SDC_FILES_bpr_engine) $(FLOW_COMMON) flow/clock_tree.tcl \
-                    flow/bpr_engine/eco.tcl
-eco_views_outputs = bpr_engine.lef bpr_engine_ss.lib bpr_engine_tt.lib bpr_engine_ff.lib
+# session each, as for the base. The top's slow session also writes the
+# resolved constraints.
+eco_views_inputs  = $(call eco_dir,$(eco_level))/eco_round$(eco_last).sha256 $(SDC_FILES_$(eco_level)) $(FLOW_COMMON) \
+                    flow/clock_tree.tcl flow/$(eco_level)/eco.tcl $(eco_views_extra_$(eco_level))
+eco_views_outputs = $(eco_level).lef $(eco_level)_ss.lib $(eco_level)_tt.lib $(eco_level)_ff.lib \
+                    $(if $(filter bpr_top,$(eco_level)),bpr_top_final.sdc)
 
-eco_view_run = $(call eco_run,eco_views_$(1),ECO_START=$(ECO_DIR)/final ECO_VIEW_CORNER=$(1))
+# $(call eco_view_run,LEVEL,CORNER)
+eco_view_run = $(call eco_run,$(1),eco_views_$(2),ECO_START=$(call eco_dir,$(1))/final ECO_VIEW_CORNER=$(2))
 
-.PHONY: bpr_engine-eco-views
-bpr_engine-eco-views: bpr_engine-eco-round$(eco_last)
-	$(call stage,bpr_engine_eco,eco_views,$(call eco_view_run,ss) && $(call eco_view_run,tt) && $(call eco_view_run,ff))
+.PHONY: $(foreach level,$(ECO_LEVELS),$(level)-eco-views)
+$(foreach level,$(ECO_LEVELS),$(level)-eco-views): %-eco-views: %-eco-round$(eco_last)
+	$(call stage,$*_eco,eco_views,$(call eco_view_run,$*,ss) && $(call eco_view_run,$*,tt) && $(call eco_view_run,$*,ff))
+
+bpr_top-eco-views: bpr_engine-eco-views
 
 # Repair may bring in SLVT cells, so their layouts are streamed too.
-ECO_GDS_LAYOUTS := $(call kit_list,kit_cell_gds {L R SL})
-ECO_GDS_LEFS    := $(call kit_list,kit_tech_lef) $(call kit_list,kit_cell_lef {L R SL}) $(call kit_list,kit_macro_lef bpr_engine)
+ECO_GDS_LAYOUTS_bpr_engine := $(call kit_list,kit_cell_gds {L R SL})
+ECO_GDS_LAYOUTS_bpr_top    := $(ECO_GDS_LAYOUTS_bpr_engine) $(abspath $(call eco_dir,bpr_engine)/final.gds)
+ECO_GDS_LEFS_bpr_engine    := $(call kit_list,kit_tech_lef) $(call kit_list,kit_cell_lef {L R SL}) $(call kit_list,kit_macro_lef bpr_engine)
+ECO_GDS_LEFS_bpr_top       := $(call kit_list,kit_tech_lef) $(call kit_list,kit_cell_lef {L R SL}) $(call kit_list,kit_macro_lef bpr_top) \
+                              $(abspath $(call eco_dir,bpr_engine)/bpr_engine.lef)
 
-eco_gds_inputs  = $(ECO_DIR)/eco_round$(eco_last).sha256 flow/gds.py flow/kit.tcl
+eco_gds_inputs  = $(call eco_dir,$(eco_level))/eco_round$(eco_last).sha256 flow/gds.py flow/kit.tcl $(eco_gds_extra_$(eco_level))
 eco_gds_outputs = final.gds
 
-.PHONY: bpr_engine-eco-gds
-bpr_engine-eco-gds: bpr_engine-eco-round$(eco_last)
-	$(call stage,bpr_engine_eco,eco_gds,klayout -zz -r flow/gds.py -rd routed=$(ECO_DIR)/final.def -rd out=$(ECO_DIR)/final.gds \
-	  -rd tech=$(call kit_list,kit_layer_map) -rd lefs="$(ECO_GDS_LEFS)" -rd layouts="$(ECO_GDS_LAYOUTS)" \
-	  -rd empty="$(call kit_list,set kit_empty_cells)" > $(ECO_DIR)/eco_gds.log 2>&1)
+.PHONY: $(foreach level,$(ECO_LEVELS),$(level)-eco-gds)
+$(foreach level,$(ECO_LEVELS),$(level)-eco-gds): %-eco-gds: %-eco-round$(eco_last)
+	$(call stage,$*_eco,eco_gds,klayout -zz -r flow/gds.py -rd routed=$(call eco_dir,$*)/final.def -rd out=$(call eco_dir,$*)/final.gds \
+	  -rd tech=$(call kit_list,kit_layer_map) -rd lefs="$(ECO_GDS_LEFS_$*)" -rd layouts="$(ECO_GDS_LAYOUTS_$*)" \
+	  -rd empty="$(call kit_list,set kit_empty_cells)" > $(call eco_dir,$*)/eco_gds.log 2>&1)
 
-.PHONY: bpr_engine-eco
-bpr_engine-eco: bpr_engine-eco-views bpr_engine-eco-gds
+bpr_top-eco-gds: bpr_engine-eco-gds
+
+.PHONY: $(foreach level,$(ECO_LEVELS),$(level)-eco)
+$(foreach level,$(ECO_LEVELS),$(level)-eco): %-eco: %-eco-views %-eco-gds
 
 # Each round's netlist, written from its DEF, is proved equal to the RTL as
-# bpr_engine-equivalence-final does it, its chains are shifted and its SLVT
-# share is held to the limit. Like the other checks, these read what exists
-# and build nothing. Results go to build/bpr_engine_eco/eco_roundN_*.txt.
-eco_check_dir = $(ECO_DIR)/checks/round$(1)
+# LEVEL-equivalence-final does it, its chains are shifted and its SLVT share
+# is held to the limit. At the top the engines shift as the netlist of the
+# engine's last round. Like the other checks, these read what exists and
+# build nothing. Results go to build/LEVEL_eco/eco_roundN_*.txt.
+eco_check_dir = $(call eco_dir,$(1))/checks/round$(2)
 
-# $(call eco_check,ROUND)
+eco_shift_block_bpr_top = --block bpr_engine --block-chains $(BUILD)/bpr_engine/scan_chains.txt
+
+# $(call eco_check,LEVEL,ROUND)
 define eco_check
-.PHONY: bpr_engine-eco-check-round$(1)
-bpr_engine-eco-check-round$(1): EQ_FLAVOURS = L R SL
-bpr_engine-eco-check-round$(1): THREADS = $$(ECO_THREADS)
-bpr_engine-eco-check-round$(1):
-	$$(call need_file,$$(ECO_DIR)/$(call eco_out,$(1)).def)
-	$$(call need_file,$$(BUILD)/bpr_engine/scan_chains.txt)
-	@rm -rf $(call eco_check_dir,$(1)) $$(ECO_DIR)/eco_round$(1)_scan_shift.txt $$(ECO_DIR)/eco_round$(1)_slvt.txt
-	@mkdir -p $(call eco_check_dir,$(1))/scan_shift
-	$$(call write_netlist,bpr_engine,$$(ECO_DIR)/$(call eco_out,$(1)).def,$(call eco_check_dir,$(1))/bpr_engine.v)
-	$$(call equivalence_run,bpr_engine,$(call eco_check_dir,$(1))/bpr_engine.v,eco_round$(1),scan_out)
-	python3 scripts/gate_models.py $(call eco_check_dir,$(1))/cells.v
-	python3 scripts/scan_shift.py bench --level bpr_engine --netlist $(call eco_check_dir,$(1))/bpr_engine.v \
-	  --chains $$(BUILD)/bpr_engine/scan_chains.txt --clocks $$(CLOCKS_bpr_engine) --out $(call eco_check_dir,$(1))/scan_shift
-	$$(call netlist_sim_run,scan_shift_bench,$(call eco_check_dir,$(1))/cells.v $$(MACRO_MODELS_bpr_engine) \
-	  $(call eco_check_dir,$(1))/bpr_engine.v $(call eco_check_dir,$(1))/scan_shift/bench.sv,$(call eco_check_dir,$(1))/scan_shift/sim.log)
-	python3 scripts/scan_shift.py judge --level bpr_engine --out $(call eco_check_dir,$(1))/scan_shift \
-	  --result $$(ECO_DIR)/eco_round$(1)_scan_shift.txt --source $$(ECO_DIR)/$(call eco_out,$(1)).def
-	python3 scripts/slvt_share.py --level bpr_engine --layout $$(ECO_DIR)/$(call eco_out,$(1)).def \
-	  --limit $$(SLVT_LIMIT) --plan $$(SLVT_PLAN) --result $$(ECO_DIR)/eco_round$(1)_slvt.txt
+.PHONY: $(1)-eco-check-round$(2)
+$(1)-eco-check-round$(2): EQ_FLAVOURS = L R SL
+$(1)-eco-check-round$(2): THREADS = $$(ECO_THREADS)
+$(1)-eco-check-round$(2):
+	$$(call need_file,$(call eco_dir,$(1))/$(call eco_out,$(2)).def)
+	$$(call need_file,$$(BUILD)/$(1)/scan_chains.txt)
+	$(if $(filter bpr_top,$(1)),$$(call need_file,$(call eco_dir,bpr_engine)/final.def))
+	@rm -rf $(call eco_check_dir,$(1),$(2)) $(call eco_dir,$(1))/eco_round$(2)_scan_shift.txt $(call eco_dir,$(1))/eco_round$(2)_slvt.txt
+	@mkdir -p $(call eco_check_dir,$(1),$(2))/scan_shift
+	$$(call write_netlist,$(1),$(call eco_dir,$(1))/$(call eco_out,$(2)).def,$(call eco_check_dir,$(1),$(2))/$(1).v)
+	$(if $(filter bpr_top,$(1)),$$(call write_netlist,bpr_engine,$(call eco_dir,bpr_engine)/final.def,$(call eco_check_dir,$(1),$(2))/bpr_engine.v))
+	$$(call equivalence_run,$(1),$(call eco_check_dir,$(1),$(2))/$(1).v,eco_round$(2),scan_out)
+	python3 scripts/gate_models.py $(call eco_check_dir,$(1),$(2))/cells.v
+	python3 scripts/scan_shift.py bench --level $(1) --netlist $(call eco_check_dir,$(1),$(2))/$(1).v \
+	  --chains $$(BUILD)/$(1)/scan_chains.txt $$(eco_shift_block_$(1)) --clocks $$(CLOCKS_$(1)) --out $(call eco_check_dir,$(1),$(2))/scan_shift
+	$$(call netlist_sim_run,scan_shift_bench,$(call eco_check_dir,$(1),$(2))/cells.v $$(MACRO_MODELS_$(1)) \
+	  $(if $(filter bpr_top,$(1)),$(call eco_check_dir,$(1),$(2))/bpr_engine.v) \
+	  $(call eco_check_dir,$(1),$(2))/$(1).v $(call eco_check_dir,$(1),$(2))/scan_shift/bench.sv,$(call eco_check_dir,$(1),$(2))/scan_shift/sim.log)
+	python3 scripts/scan_shift.py judge --level $(1) --out $(call eco_check_dir,$(1),$(2))/scan_shift \
+	  --result $(call eco_dir,$(1))/eco_round$(2)_scan_shift.txt \
+	  --source "$(call eco_dir,$(1))/$(call eco_out,$(2)).def$(if $(filter bpr_top,$(1)), with engines from $(call eco_dir,bpr_engine)/final.def)"
+	python3 scripts/slvt_share.py --level $(1) --layout $(call eco_dir,$(1))/$(call eco_out,$(2)).def \
+	  --limit $$(SLVT_LIMIT) --plan $$(SLVT_PLAN) --result $(call eco_dir,$(1))/eco_round$(2)_slvt.txt
 endef
 
-$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_check,$(round))))
+$(foreach level,$(ECO_LEVELS),$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_check,$(level),$(round)))))
 
-.PHONY: bpr_engine-eco-check
-bpr_engine-eco-check: $(foreach round,$(ECO_ROUNDS),bpr_engine-eco-check-round$(round))
+.PHONY: $(foreach level,$(ECO_LEVELS),$(level)-eco-check)
+$(foreach level,$(ECO_LEVELS),$(level)-eco-check): %-eco-check: $(foreach round,$(ECO_ROUNDS),%-eco-check-round$(round))
 
-# The whole sign-off of the 714 ps bin.
-.PHONY: bpr_engine-eco-signoff
-bpr_engine-eco-signoff: bpr_engine-eco
-	signoff run signoff/bpr_engine_eco.toml --out $(BUILD)/signoff/eco_engine -j $(ECO_THREADS)
+# The whole sign-off of the 714 ps bin, in build/signoff/eco_engine and
+# eco_top.
+.PHONY: $(foreach level,$(ECO_LEVELS),$(level)-eco-signoff)
+$(foreach level,$(ECO_LEVELS),$(level)-eco-signoff): %-eco-signoff: %-eco
+	signoff run signoff/$*_eco.toml --out $(BUILD)/signoff/$(subst bpr_,eco_,$*) -j $(ECO_THREADS)

@@ -15,7 +15,7 @@ FILLER = re.compile(r"^FILLER")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 STANDARD_CELL = re.compile(r"^(.+)_ASAP7_75t_(L|R|SL)$")
 
-COMPONENTS = re.compile(r"^COMPONENTS\s+(\d+)\s*;", re.M)
+COMPONENTS = re.compile(r"^COMPONENTS\s+(\d+)\s*;")
 COMPONENT = re.compile(r"^-\s+(\S+)\s+(\S+)(.*)$", re.S)
 PLACEMENT = re.compile(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 
@@ -29,28 +29,45 @@ class Cell:
         self.base = flavour.group(1) if flavour else master
 
 
+# The top's DEF holds some 2.4 million fillers, so the section is read line
+# by line and the fillers are counted but not kept.
 def read_components(path):
-    text = path.read_text()
-    header = COMPONENTS.search(text)
-    if not header:
-        raise ValueError(f"{path} has no COMPONENTS section")
-    end = text.find("\nEND COMPONENTS", header.end())
-    if end < 0:
-        raise ValueError(f"{path}: COMPONENTS section has no end")
     cells = {}
-    for statement in text[header.end():end].split(";"):
-        statement = " ".join(statement.split())
-        if not statement:
-            continue
-        fields = COMPONENT.match(statement)
-        if not fields:
-            raise ValueError(f"{path}: unreadable component '{statement[:80]}'")
-        place = PLACEMENT.search(fields.group(3))
-        if not place:
-            raise ValueError(f"{path}: {fields.group(1)} is not placed")
-        cells[fields.group(1)] = Cell(fields.group(2), place.group(2, 3, 4))
-    if len(cells) != int(header.group(1)):
-        raise ValueError(f"{path}: {len(cells)} components read, {header.group(1)} declared")
+    declared = None
+    read = 0
+    statement = []
+    with path.open() as listing:
+        for line in listing:
+            if declared is None:
+                header = COMPONENTS.match(line)
+                if header:
+                    declared = int(header.group(1))
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            statement.append(line)
+            if ";" not in line:
+                continue
+            text = " ".join("".join(statement).split()).rstrip(";").strip()
+            statement = []
+            fields = COMPONENT.match(text)
+            if not fields:
+                raise ValueError(f"{path}: unreadable component '{text[:80]}'")
+            read += 1
+            if FILLER.match(fields.group(2)):
+                continue
+            place = PLACEMENT.search(fields.group(3))
+            if not place:
+                raise ValueError(f"{path}: {fields.group(1)} is not placed")
+            cells[fields.group(1)] = Cell(fields.group(2), place.group(2, 3, 4))
+        else:
+            if declared is None:
+                raise ValueError(f"{path} has no COMPONENTS section")
+            raise ValueError(f"{path}: COMPONENTS section has no end")
+    if statement:
+        raise ValueError(f"{path}: unterminated component '{' '.join(statement)[:80]}'")
+    if read != declared:
+        raise ValueError(f"{path}: {read} components read, {declared} declared")
     return cells
 
 
