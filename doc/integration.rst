@@ -21,8 +21,15 @@ Specification.
 
 ``clk`` and ``pclk`` are asynchronous to each other, and the block needs no
 phase relation between them. Both resets may be asserted and released at any
-time: each is synchronized inside the block in assertion and release, and
-each closes its domain's ports one cycle before its logic enters reset. The
+time: each is synchronized inside the block in assertion and release.
+``rst_n`` closes ``cand_ready``, ``ref_ready``, ``src_ready`` and
+``res_valid`` at once through a gate of flops that it clears directly, so
+these outputs are low from power-on and fall without a clock edge; a partner
+that is not reset with the block must assert ``rst_n`` from a register on
+``clk`` or tolerate that. ``presetn`` closes ``apb_pready`` one cycle before
+the APB logic enters reset, and the APB master must share ``presetn``. At
+power-on ``rst_n`` must be released no earlier than four ``pclk`` cycles
+after ``presetn`` is asserted. The
 streams into the block must restart at a CTU boundary after ``rst_n``.
 
 Because the assertion is synchronized too, the block is not in reset
@@ -31,8 +38,8 @@ runs from its start state for those cycles, so each reset must be held for
 at least three cycles of its clock before any stream starts.
 
 The port budgets count from the mean clock arrival at the block's registers.
-In the routed layout that mean lies 481 ps after the ``clk`` pin at SS and
-277 ps at FF, and 277 ps and 162 ps after the ``pclk`` pin.
+In the routed layout that mean lies about 480 ps after the ``clk`` pin at SS
+and 280 ps at FF.
 
 3 Scan
 ======
@@ -99,3 +106,15 @@ after the clock trees were built.
 The views come from a layout that is not signed off, so they carry its
 open items, which the README lists. Paths through the window and region
 SRAMs rest on their typical-only views and are estimates.
+
+6 Revisions
+===========
+
+The base revision runs at 741 ps. The faster bin at 714 ps is reached by
+timing ECO rounds on the base's routed databases, which change only cell
+sizes, thresholds and buffers: ``make bpr_engine-eco`` writes the engine's
+bin (LEF, Liberty per corner, GDS) to ``build/bpr_engine_eco``, and
+``make bpr_top-eco`` the top's to ``build/bpr_top_eco`` with the engine's bin
+inside. Only the engine's bin has been judged by a whole sign-off run; the
+top's bin does not meet 714 ps (README section 3), and ``make handoff``
+gathers the base revision alone.

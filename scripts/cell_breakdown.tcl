@@ -19,7 +19,7 @@ set kinds {
   clock     {name   {^(clkbuf|clkload|cts|ct_|clk_)|/(clkbuf|clkload)}}
   gate      {master {^ICG}}
   hold      {name   {(^|/)hold[0-9]}}
-  repeater  {name   {(^|/)fill_repeater}}
+  repeater  {name   {(^|/)fill_(repeater|upper|lower|trunk)}}
   port      {name   {(^|/)(input|output)[0-9]+$}}
   repair    {name   {(^|/)(rebuffer|load_slew|split|wire|max_cap|max_length|gain)[0-9]}}
   tie       {master {^TIE}}
