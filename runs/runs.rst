@@ -40,6 +40,14 @@ extracted parasitics. Area is the standard-cell area without macros.
    top-cts-3            bpr_top     cts      -141.9       -1,209  +1.4   --        --     5,520     top_route.rst
    top-route-3          bpr_top     route    -37.5        -1,288  -3.2   0         0      5,781     top_route.rst
    top-signoff-2        bpr_top     signoff  -34.5        -1,032  +1.0   0         0      5,373     top_signoff.rst
+   engine-signoff-3     bpr_engine  signoff  +15.7        0       +2.5   0         0      9,867     top_closure.rst
+   top-route-3b         bpr_top     route    -14.6        -328    -1.3   0         0      --        top_closure.rst
+   top-route-4          bpr_top     route    -26.6        -609    +1.9   0         0      5,945     top_closure.rst
+   top-route-4p         bpr_top     droute   --           --      --     --        364    --        top_closure.rst
+   top-signoff-3        bpr_top     signoff  --           --      --     --        --     --        top_closure.rst
+   top-signoff-4        bpr_top     signoff  -50.7        -982    met    0         0      5,945     top_closure.rst
+   engine-eco-1         bpr_engine  eco      +10.1        0       +6.1   --        0      9,968     engine_eco.rst
+   engine-eco-signoff   bpr_engine  signoff  +11.7        0       +6.2   0         0      9,886     engine_eco.rst
    ===================  ==========  =======  ===========  ======  =====  ========  =====  ========  ===================
 
 A WNS of 0.0 means that no endpoint fails; the worst slack follows in
@@ -53,3 +61,13 @@ stopped before IR drop and DRC) and ``a2179bc``
 (clock trunks and repair on the global routes, ``top-cts-3``,
 ``top-route-3`` and ``top-signoff-2``), at eight threads. ``top-route-m6m7`` stopped in detailed
 routing with the repeater nets held to M6-M7.
+
+The rows from ``engine-signoff-3`` on come from this round of closure.
+``top-route-3b`` is the flow of ``e0d4533`` without the dense grid,
+``top-route-4`` the flow of commit ``e0d4533`` (the layout that the
+current commit builds), and ``top-route-4p`` the same flow with a pair of
+port gate flops per output (commit ``8c15597``), which stopped with 364
+markers after detailed routing. ``top-signoff-3`` ran out of disk space in
+its timing checks and has no figures. ``engine-eco-1`` is the first timing
+ECO round of the engine at 714 ps (its period); its area includes the
+added hold buffers.

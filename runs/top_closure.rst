@@ -1,0 +1,269 @@
+.. ----------------------------------------------------------------------------
+.. top_closure.rst
+.. Top closure at 741 ps, class by class
+.. ----------------------------------------------------------------------------
+
+==================================
+Run Record: Top Closure at 741 ps
+==================================
+
+1 Starting Point
+================
+
+The top of commit ``a2179bc`` failed its whole sign-off run (``top-signoff-2``)
+on four classes: setup -34.5 ps on the candidate input ports, slew on 39
+broadcast fill pins of the lower engines, static IR drop of 4.93% against 2%,
+and the gate-level bench from two of its start states. Each class was taken
+to its cause, and the fixes were built into one layout (``top-route-4``, flow
+of commit ``e0d4533``, the RTL of ``9d59484``), which the third whole run
+(``top-signoff-4``) judged. Section 7 gives that run's result; the run
+before it (``top-signoff-3``) ran out of disk space in its timing checks.
+
+2 Broadcast Fill Slew
+=====================
+
+One ``BUFx12f`` repeater per column and fill net drove both engines of the
+column over about 200 um of M7. The upper engines' fill pins lie 0.096 um
+apart, up to 250 of them in 24 um, while global routing sees about four M7
+tracks over a 0.57 um cell. Trunks were therefore pushed up to 90 um aside
+on M6: ``net1310`` was 445 um long with its trunk at x = 212 um for a pin at
+x = 118 um.
+
+Each fill net now has three repeaters per column: a ``BUFx4f`` in the fill
+band above the upper engine's pin, a ``BUFx12f`` trunk repeater in the band
+that drives a straight M7 trunk, and a ``BUFx4f`` in the upper half of the
+row channel that drives the lower engine's pin over a short wire. The
+trunks are spread evenly over the free M7 between the supply straps, in pin
+order, from 40 um outside the array to the middle of the column channel.
+Only ``fill_*`` pins are grouped; ``scan_en`` and the other nets to all four
+engines are left to repair. The route stage's repair keeps a 10% slew and
+capacitance margin, since one address net repaired on placement estimates
+came out 3% over its pin limit after routing.
+
+.. table:: Worst slew at the engines' fill pins, SS (ps, limit 320)
+
+   ==========  ======================  =====================
+   Engine      Before (top-route-3)    After (fill rework)
+   ==========  ======================  =====================
+   u_engine0   515                     103
+   u_engine1   451                     134
+   u_engine2   95                      118
+   u_engine3   120                     115
+   ==========  ======================  =====================
+
+The lower engines' fill nets had a median routed length of 224 um (85 over
+300 um); the trunks now have a median of 202 um and a maximum of 260 um, and
+a channel repeater reaches its pin over 66 um at most. The rework also took
+the top's detailed routing from 19 minutes to under one minute at eight
+threads, since the trunks no longer crowd M7 over the upper engines.
+
+3 Power Grid and IR Drop
+========================
+
+Sign-off fed the top only at its nine M9 pin stripes, and the four engines
+draw 78.5 mW each through the M7 straps over them. The drop analysis also
+injects each engine's current at the middle of its M6 supply pins, which lay
+3.6 um from the nearest top M7 strap.
+
+The grid is now derived in specification section 7.5. M8 and M9 carry a
+dense mesh (1.6 um straps, 5.4 um per rail), the chip feeds the block from a
+bump array (20 um pads at 43.2 um, VDD and VSS in a checkerboard), and the
+flow writes one feed point per V8 array under each pad to
+``build/bpr_top/power_sources.toml``, which sign-off includes. The top's M7
+straps over each engine are placed so that a power and a ground strap lie
+0.432 um either side of the engine's centre line. The engine's own feed
+points move with them (572 per rail).
+
+.. table:: Static drop
+
+   ========================  ========  ================  =====
+   Level and rail            Before    After             Limit
+   ========================  ========  ================  =====
+   top, VDD (sign-off)       4.93%     1.14%             2%
+   top, VSS (sign-off)       4.38%     1.18%             2%
+   engine, VDD (sign-off)    0.68%     0.71%             1%
+   engine, VSS (sign-off)    0.57%     0.91%             1%
+   ========================  ========  ================  =====
+
+An estimate of the new grid with OpenROAD's own analysis on the placed top
+read 1.34% on VDD and 1.45% on VSS; the same script reproduced sign-off's
+4.93% on the old layout. With the grid in place, detailed routing of the
+top converged on the layout of ``top-route-4``, but not on two other
+placements: a run with the earlier fill repeaters, and the layout of the
+netlist with a pair of port gate flops per output (section 5). Both left
+violations in the fill band above the upper engines (y 440 to 460 um,
+mostly M2 to M6). The band's routing margin is therefore thin, and the cause
+was not isolated.
+
+4 Candidate Port Timing
+=======================
+
+The candidate inputs arrive at 65% of the period after the mean clock
+arrival at the registers. Sign-off takes that mean from a reference
+register's clock pin, late at SS, and the port register captures on its
+own early clock, so the 5% derates act on the whole latency and no common
+path is credited. Read on ``top-route-4``:
+
+.. code-block:: text
+
+   SS setup, cand_data[94] -> u_cand.accepted_data[94]
+     reference clock (late)      498.4   input delay 481.6
+     8 hold buffers + input buf  178.8   arrival 1161.9
+     capture clock (early)       432.9   uncertainty -22.3   setup -16.3
+     slack                       -26.6
+   FF hold, the same endpoints: slack +6.5 to +11.4 ps
+
+Of the 77 ps gap at SS on the path read before these changes, 52 ps lay on
+the clock path that the reference and the capture register share. At FF the
+same mechanism asks for about 50 ps of delay before the port register, which
+the hold buffers buy at about twice that cost at SS.
+
+.. table:: Clock latency of the top (after the tree, placement estimates)
+
+   ==========================================  =========  =========
+   Part                                        SS (ps)    FF (ps)
+   ==========================================  =========  =========
+   top trunk, clk port to engine clock pins    230-254    135-160
+   engine's own tree (its timing view)         242        149
+   engine registers (sum)                      472-496    285-309
+   top registers, mean (spread)                481.9 (7)  277.0 (21)
+   top register tree alone, not balanced       301.6      187.0
+   ==========================================  =========  =========
+
+Three well-founded attempts were made, none of which closed the ports:
+
+1. Lower latency from the top side: tree builder options (root buffer,
+   cluster size, buffer distance, buffer list, slew), a hand-built trunk to
+   the engines, and the engine trunk built ahead of the register tree. Each
+   left the latency at 474 to 596 ps or the engines outside the 30 ps window
+   round the mean.
+2. Cheaper hold delay: LVT-only repair buffers after the tree (an LVT
+   buffer's SS delay is about 2.1 times its FF delay, RVT 2.3 to 2.5), a
+   hold margin of 2 ps in place of 5, and hold repaired in full at route.
+   Sign-off on that layout read -16.3 ps on the candidate ports.
+3. The registers at their pins, and ``cand_ready`` from a register that
+   reads no port (section 5): the placer had left ``u_cand.accepted_data``
+   up to 70 um from its pins. ``top-route-3b`` (before the new grid) routed
+   at -14.6 ps, ``top-route-4`` at -26.6 ps with one more hold buffer on the
+   worst ports.
+
+On ``top-route-4`` the worst ports have +11 ps of hold slack at FF against
+-27 ps of setup at SS, so even exact hold buffering would leave them short.
+Closing them needs a shorter clock: chiefly a shorter engine tree (each
+10 ps less at SS gives the port window about 3.5 ps), which means rebuilding
+and signing off the engine again. The report-only timing at 714 ps gave -24.5
+ps into ``accepted_data`` and -34.0 ps into ``cand_ready`` on the layout of
+attempt 2; the other ports keep 50 ps or more, except ``res_ready`` at
++2.3 ps.
+
+5 Gate-Level Bench and Power-On
+===============================
+
+The gate-level bench failed from its third random start and from all ones:
+the top's reset synchronizers start in any state, and until ``rst_n`` had
+passed them the engines ran from their power-up state and an engine
+assertion fired. Working through every port showed a real fault at
+power-on: ``res_valid`` could present a result of power-up contents, and
+the input readies could take a transfer, while ``rst_n`` was asserted.
+
+The RTL change of ``9d59484`` adds a port gate: flops with an asynchronous
+clear from ``rst_n`` that close ``cand_ready``, ``ref_ready``, ``src_ready``
+and ``res_valid`` at once, and release with the synchronizer's second stage.
+Each output has its own second gate flop beside its pin; one flop for all
+four missed setup by 124 ps after the tree, since it fed pins on two edges.
+The assertions of both levels now start at the first reset. The change was
+reviewed as an architecture change (design review section 2): C1 removed
+the APB gate, the other findings changed the documents and the trip checks.
+
+The shared first gate flop fails the sign-off crossings rule that a
+synchronizer's first stage feed one flop. A pair of gate flops per output
+(commit ``8c15597``) meets the rule, but its layout left 364 router
+violations in the fill band (section 3), so ``6174cd9`` went back to the
+shared flop, and the crossings item is listed.
+
+6 Tests
+=======
+
+Checks bound to the engines' macro models caught two of the engine's three
+surviving mutants (an always-enabled window macro, a register file written
+on the falling edge), but the sign-off design check does not let a bench
+reach inside the design, so they were not kept. The engine instead asserts
+in its RTL that a source tile row is read only after the fill of its block
+wrote it (``a_row_filled``). The assertion was seen to fire on a copy of the
+RTL whose fill skipped row 0, in all seven engine bench runs. The sign-only
+compare bit of the blend stays a survivor: a proof outside the repository
+found the mutated comparison equal to the original. The top's skid entry
+bit stays a survivor, since legal traffic cannot reach it. ``done_buf`` is
+written down as data qualified by ``done_valid`` (interface section 2).
+
+7 Results
+=========
+
+.. table:: Main figures before and after
+
+   =====================  ===============  ==============  =====
+   Figure                 top-signoff-2    top-signoff-4   Limit
+   =====================  ===============  ==============  =====
+   setup slack, SS func   -34.5 ps         -50.7 ps        0
+   failing endpoints      63               45              0
+   slew misses, SS        39 pins          39 pins         0
+   static drop VDD / VSS  4.93 / 4.38%     1.14 / 1.18%    2%
+   gate-level bench       0 of 24          24 of 24        --
+   DRC, LVS, routing      passed           passed          --
+   routed cells           36,413           36,923          --
+   =====================  ===============  ==============  =====
+
+.. table:: Routed cells of top-route-4 by kind (make bpr_top-cells)
+
+   ==========  ======  =====
+   Kind        Cells   Share
+   ==========  ======  =====
+   logic       16,327  44.2%
+   registers   5,809   15.7%
+   repair      6,698   18.1%
+   repeaters   4,002   10.8%
+   hold        3,079   8.3%
+   port        661     1.8%
+   clock       278     0.8%
+   tie         69      0.2%
+   ==========  ======  =====
+
+The fourth whole run (``signoff run signoff/bpr_top.toml``, six cores, the
+layout of commit ``e0d4533`` as commit ``42da777`` builds it) read:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, equiv, bench, coverage, rtl, gatesim,
+         mutants, placement, lvs, power, grid, drc, parasitics, corners, macros,
+         ir (1.14% VDD, 1.18% VSS in ir/VDD.log and ir/VSS.log, at most 2%)
+   OPEN  crossings    7 of 8: rst_n to the port gate's first flop, which feeds
+                      four second flops
+   FAIL  electrical   6 of 13: slew/func/SS 39 pins over; worst rebuffer7789/A
+                      0.3709 ns (at most 0.32), u_collect.cost_data_q[139]/D
+                      0.3621 ns; port_buffers: rst_n meets logic with no buffer
+   OPEN  slack        41 of 42: setup/func/SS -0.050692 ns,
+                      u_fill.fill_window_data[455] to u_engine1/fill_l1_data[205];
+                      45 of 16171 endpoints miss
+   (clocks, sdc, constrained, exceptions, routing, levels, goals and
+    record had not reported when this record was written)
+
+The broadcast fill pins no longer break the slew limit, the gate-level bench
+passes from every start state, and DRC passes with the dense grid. Two new
+misses came with the rework. The worst setup paths are now fill data into
+the lower engines through the channel stub repeaters: sign-off's extraction
+prices the stub stage about 60 ps above the route stage's own extraction
+(199 ps against 136 ps on one such stage, read on the ECO layout), so the
+route stage saw them pass. The slew misses lie on other routed wires that
+sign-off prices above the route stage, where the repair kept a 10% margin.
+``rst_n`` now reaches the port gate's asynchronous clears with no buffer,
+which the port buffer rule fails. These were listed in ``signoff/pending``
+after the run; the next layout needs a port buffer on ``rst_n`` and a repair
+margin taken from sign-off's extraction.
+
+8 Not Checked
+=============
+
+DRC of the top ran inside the whole sign-off run only. The port paths at
+714 ps were read by report-only timing on an earlier layout, not on
+``top-route-4``. The fill band's routing margin (section 3) was not
+measured.
