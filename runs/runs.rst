@@ -45,7 +45,7 @@ extracted parasitics. Area is the standard-cell area without macros.
    top-route-4          bpr_top     route    -26.6        -609    +1.9   0         0      5,945     top_closure.rst
    top-route-4p         bpr_top     droute   --           --      --     --        364    --        top_closure.rst
    top-signoff-3        bpr_top     signoff  --           --      --     --        --     --        top_closure.rst
-   top-signoff-4        bpr_top     signoff  -50.7        -982    met    0         0      5,945     top_closure.rst
+   top-signoff-4        bpr_top     signoff  -50.7        -982    +6.9   0         0      5,536     top_closure.rst
    engine-eco-1         bpr_engine  eco      +10.1        0       +6.1   --        0      9,968     engine_eco.rst
    engine-eco-signoff   bpr_engine  signoff  +11.7        0       +6.2   0         0      9,886     engine_eco.rst
    ===================  ==========  =======  ===========  ======  =====  ========  =====  ========  ===================

@@ -25,23 +25,23 @@ bpr_engine_eco,setup_slack_ns,0.011728
 bpr_engine_eco,synth_cells,54436
 bpr_engine_eco,timed_endpoints,51818
 bpr_engine_eco,wire_length_um,410087
-bpr_top,bench_cycles,13683
-bpr_top,bench_pair_cycles,179.43
+bpr_top,bench_cycles,13685
+bpr_top,bench_pair_cycles,179.29
 bpr_top,bench_samples_per_cycle,2
-bpr_top,bench_system_cycles_per_candidate,53.45
-bpr_top,bench_workload_end_ns,10183.2
+bpr_top,bench_system_cycles_per_candidate,53.46
+bpr_top,bench_workload_end_ns,10184.7
 bpr_top,bench_workload_start_ns,63.6
-bpr_top,cell_area_um2,5372.72
+bpr_top,cell_area_um2,5536.19
 bpr_top,core_area_um2,218995
 bpr_top,die_area_um2,223140
-bpr_top,excepted_endpoints,1062
+bpr_top,excepted_endpoints,1082
 bpr_top,exceptions,16
-bpr_top,hold_slack_ns,0.001006
+bpr_top,hold_slack_ns,0.006855
 bpr_top,max_delays_ns,0.741
-bpr_top,pair_cycles_over_plan,-4.57
+bpr_top,pair_cycles_over_plan,-4.71
 bpr_top,period_ns,0.741
-bpr_top,power_mw,401.318
-bpr_top,setup_slack_ns,-0.034504
-bpr_top,synth_cells,22168
-bpr_top,timed_endpoints,32728
-bpr_top,wire_length_um,961070
+bpr_top,power_mw,401.937
+bpr_top,setup_slack_ns,-0.050692
+bpr_top,synth_cells,22100
+bpr_top,timed_endpoints,32758
+bpr_top,wire_length_um,924793

@@ -206,6 +206,7 @@ written down as data qualified by ``done_valid`` (interface section 2).
    =====================  ===============  ==============  =====
    setup slack, SS func   -34.5 ps         -50.7 ps        0
    failing endpoints      63               45              0
+   hold slack             +1.0 ps          +6.9 ps         0
    slew misses, SS        39 pins          39 pins         0
    static drop VDD / VSS  4.93 / 4.38%     1.14 / 1.18%    2%
    gate-level bench       0 of 24          24 of 24        --
@@ -244,8 +245,11 @@ layout of commit ``e0d4533`` as commit ``42da777`` builds it) read:
    OPEN  slack        41 of 42: setup/func/SS -0.050692 ns,
                       u_fill.fill_window_data[455] to u_engine1/fill_l1_data[205];
                       45 of 16171 endpoints miss
-   (clocks, sdc, constrained, exceptions, routing, levels, goals and
-    record had not reported when this record was written)
+   PASS  ir, clocks, constrained, exceptions, sdc, routing, levels, goals
+   figures: synth_cells=22100 power_mw=401.94 setup_slack_ns=-0.050692
+            hold_slack_ns=0.006855 cell_area_um2=5536.2
+   SIGNOFF FAIL bpr_top (not signed off): 26 passed; failed: electrical;
+   open: crossings, slack
 
 The broadcast fill pins no longer break the slew limit, the gate-level bench
 passes from every start state, and DRC passes with the dense grid. Two new
