@@ -293,7 +293,9 @@ The findings were acted on before the layout was rebuilt, as the table below
 records. The port gate's timing was then run: with one second flop for the
 whole core domain, the path from that flop to ``src_ready`` missed setup by
 124 ps after the clock tree, since the flop fed pins on two edges. Each gated
-output now has its own second flop, placed beside its pin.
+output now has its own pair of gate flops, the second placed beside its pin;
+a shared first flop feeding four second flops failed the sign-off crossings
+check, which wants a synchronizer's first stage to feed one flop.
 
 .. table:: Resolution of the findings
 

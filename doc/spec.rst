@@ -408,9 +408,10 @@ their own they can hold the second and third stages released for the first
 two edges after power-on, and the port registers can then offer or take a
 transfer from their power-up state while the reset is asserted. The core
 synchronizer therefore also holds a port gate of flops with asynchronous
-reset, cleared by the raw ``rst_n``: one first flop, and one second flop for
-each of ``cand_ready``, ``ref_ready``, ``src_ready`` and ``res_valid``, placed
-beside the output's pin. The gate forces these outputs low from the moment
+reset, cleared by the raw ``rst_n``: a pair of flops for each of
+``cand_ready``, ``ref_ready``, ``src_ready`` and ``res_valid``, the second
+placed beside the output's pin. Each first flop, which may be metastable at
+release, feeds only its own second flop. The gate forces these outputs low from the moment
 ``rst_n`` is asserted, with no clock edge, and releases through both flops at
 the edge at which the second stage releases. The APB domain has no gate,
 since its bus master shares ``presetn`` and starts no access while it is

@@ -35,11 +35,13 @@ module bpr_reset_sync #(
   // edges, so alone they can leave a port open in the first cycles after
   // power-on. Set-reset flops, cleared by rst_n itself, close the ports at
   // once and release at the edge at which the second stage releases. Each
-  // port group has its own second flop, so that it can sit beside its pins.
+  // port group has a pair of its own, so that it can sit beside its pins and
+  // its first flop, which may be metastable, feeds one flop only.
   // A domain whose bus master shares its reset needs no gate (GATES = 0).
 
-  if (GATES > 0) begin : gen_port_gate
+  for (genvar gate = 0; gate < GATES; gate++) begin : gen_gate
     logic gate_first_n;
+    logic gate_second_n;
 
     DFFASRHQNx1_ASAP7_75t_R u_gate_first (
       .CLK    (clk),
@@ -49,20 +51,18 @@ module bpr_reset_sync #(
       .QN     (gate_first_n)
     );
 
-    for (genvar gate = 0; gate < GATES; gate++) begin : gen_gate
-      logic gate_second_n;
+    DFFASRHQNx1_ASAP7_75t_R u_gate_second (
+      .CLK    (clk),
+      .D      (~gate_first_n),
+      .RESETN (rst_n),
+      .SETN   (1'b1),
+      .QN     (gate_second_n)
+    );
 
-      DFFASRHQNx1_ASAP7_75t_R u_gate_second (
-        .CLK    (clk),
-        .D      (~gate_first_n),
-        .RESETN (rst_n),
-        .SETN   (1'b1),
-        .QN     (gate_second_n)
-      );
+    assign port_open[gate] = ~gate_second_n;
+  end
 
-      assign port_open[gate] = ~gate_second_n;
-    end
-  end else begin : gen_no_gate
+  if (GATES == 0) begin : gen_no_gate
     assign port_open = 1'b1;
   end
 
