@@ -51,7 +51,7 @@ place_inputs     = $(BUILD)/$(1)/floorplan.sha256 $(SDC_FILES_$(1)) $(FLOW_COMMO
 cts_inputs       = $(BUILD)/$(1)/place.sha256 $(SDC_FILES_$(1)) $(FLOW_COMMON) flow/clock_tree.tcl flow/$(1)/cts.tcl \
                    $(if $(filter bpr_top,$(1)),$(ENGINE_VIEWS))
 route_inputs     = $(BUILD)/$(1)/cts.sha256 $(SDC_FILES_$(1)) $(FLOW_COMMON) flow/clock_tree.tcl flow/$(1)/route.tcl \
-                   $(if $(filter bpr_top,$(1)),$(ENGINE_VIEWS))
+                   $(if $(filter bpr_top,$(1)),$(ENGINE_VIEWS) flow/extract.tcl)
 gds_inputs       = $(BUILD)/$(1)/route.sha256 flow/gds.py flow/kit.tcl $(if $(filter bpr_top,$(1)),$(BUILD)/bpr_engine/gds.sha256)
 abstract_inputs  = $(BUILD)/$(1)/route.sha256 $(SDC_FILES_$(1)) $(FLOW_COMMON) flow/$(1)/abstract.tcl
 
@@ -562,7 +562,7 @@ eco_engine_dir_bpr_engine = $(BUILD)/bpr_engine
 eco_engine_dir_bpr_top    = $(BUILD)/bpr_engine_eco
 
 eco_round_after_bpr_top = bpr_engine-eco-views
-eco_round_extra_bpr_top = $(BUILD)/bpr_engine_eco/eco_views.sha256
+eco_round_extra_bpr_top = $(BUILD)/bpr_engine_eco/eco_views.sha256 flow/extract.tcl
 eco_views_extra_bpr_top = $(BUILD)/bpr_engine_eco/eco_views.sha256
 eco_gds_after_bpr_top   = bpr_engine-eco-gds
 eco_gds_extra_bpr_top   = $(BUILD)/bpr_engine_eco/eco_gds.sha256

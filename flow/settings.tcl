@@ -48,9 +48,11 @@ set setting(bpr_top.bump_pitch)           43.200
 set setting(bpr_top.bump_size)            20.000
 set setting(bpr_top.bump_offset)          21.600
 
-# Fill repeaters: widest spacing of the trunks over the upper engines and
-# how far past the array's outer edge they may run, in um, and the layers of
-# the nets from the repeaters to the engine pins.
+# Fill band: most placement density, in percent. Fill repeaters: widest
+# spacing of the trunks over the upper engines and how far past the array's
+# outer edge they may run, in um, and the layers of the nets from the
+# repeaters to the engine pins.
+set setting(bpr_top.fill_band_density)    50
 set setting(bpr_top.fill_trunk_pitch)     0.240
 set setting(bpr_top.fill_trunk_reach)     40.0
 set setting(bpr_top.fill_stub_layers)     {M2 M6}
@@ -61,4 +63,12 @@ set setting(bpr_top.fill_stub_layers)     {M2 M6}
 set setting(bpr_top.clock_skew)           20.0
 set setting(bpr_top.macro_sink_window)    30.0
 set setting(bpr_top.hold_margin)          2.0
+
+# How far ahead of the registers' mean the candidate port registers are
+# clocked at SS, in ps (clock tree stage, candidate port registers).
+set setting(bpr_top.port_register_offset) 125.0
+
+# How much later the lower engines' clock pins are reached at SS, in ps
+# (clock tree stage, lower engines).
+set setting(bpr_top.lower_engine_delay)   60.0
 set setting(bpr_top.repair_barred_cells)  {BUF*_ASAP7_75t_R}

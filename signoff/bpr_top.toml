@@ -53,6 +53,12 @@ modes   = ["func", "shift"]
 driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 2.0
 
+# ---- registers clocked apart -------------------------------------------------
+
+[[timing.offset]]
+name   = ["u_cand.accepted_data*", "u_cand.in_valid*"]
+reason = "the candidate input registers hang two clock tree stages ahead of the others (about 40 to 90 ps at SS), so that the inputs, which arrive at 65% of the period with no minimum delay, meet hold at FF without the hold buffers that cost them setup at SS; the paths behind the registers start early and have room"
+
 # ---- macros -----------------------------------------------------------------
 
 [[macro]]

@@ -5,6 +5,7 @@
 
 source flow/common.tcl
 source flow/clock_tree.tcl
+source flow/floorplan_util.tcl
 
 # ---- design -----------------------------------------------------------------
 
@@ -60,6 +61,238 @@ foreach pass {1 2} {
 }
 ct_check_macro_sinks clk $window $engine_views
 
+# ---- candidate port registers -----------------------------------------------
+
+# The candidate inputs arrive at 65% of the period after the registers' mean
+# clock arrival, with no minimum delay. Clocked at the mean, their registers
+# needed about 50 ps of hold delay at FF, which eight hold buffers bought at
+# 160 ps of SS delay, and setup missed by 27 ps. Those registers are clocked
+# early instead: each of their leaf buffers gets a copy that hangs levels
+# higher up the tree and takes them over. An early clock buys hold at FF
+# for about 1.7 times its SS cost, a hold buffer for about 2.1. The paths
+# behind the registers then start early, where they have room.
+
+# Registers reached from the ports through at most depth cells
+proc cts_port_registers {patterns depth} {
+  set block [ord::get_db_block]
+  set registers {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![llength [lmap pattern $patterns { if {[string match $pattern $name]} { set pattern } else continue }]]} {
+      continue
+    }
+    set frontier [list [$bterm getNet]]
+    set seen {}
+    for {set level 0} {$level < $depth && [llength $frontier]} {incr level} {
+      set next {}
+      foreach net $frontier {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || $inst in $seen} {
+            continue
+          }
+          lappend seen $inst
+          if {[[$inst getMaster] isSequential]} {
+            lappend registers $inst
+            continue
+          }
+          foreach other [$inst getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+      set frontier $next
+    }
+  }
+  lsort -unique $registers
+}
+
+# The clock input of a register
+proc cts_clock_iterm {inst} {
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL"} {
+    error "clock tree: [$inst getName] has no clock input"
+  }
+  return $iterm
+}
+
+# Hangs the registers, in groups of neighbours, on buffers of their own, each
+# driven from the tree net near the group whose arrival at SS lies closest to
+# the registers' mean less the offset and the buffer's delay. A first try
+# hung copies of the leaf buffers two stages up: the nets there ran across
+# the die, and their wires made everything below them late. Returns the
+# buffers.
+proc cts_early_sinks {registers offset group reach prefix} {
+  set block [ord::get_db_block]
+  set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+  set mean  [ct_mean [dict values [ct_register_arrivals clk ss]]]
+
+  # Tree nets driven by a buffer, with the arrival at the driver's output
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set inst [$driver getInst]
+    set pin  [get_pins [$inst getName]/[[$driver getMTerm] getName]]
+    if {[catch {ct_arrival clk $pin ss} at]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend nets [list $net $at $x $y]
+  }
+
+  # Groups of neighbours along the pins
+  set sorted [lsort -command {apply {{a b} {
+    expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
+  }}} $registers]
+  set buffers {}
+  for {set first 0} {$first < [llength $sorted]} {incr first $group} {
+    set members [lrange $sorted $first [expr {$first + $group - 1}]]
+    set x 0
+    set y 0
+    foreach inst $members {
+      lassign [$inst getLocation] rx ry
+      incr x $rx
+      incr y $ry
+    }
+    set x [expr {$x / [llength $members]}]
+    set y [expr {$y / [llength $members]}]
+
+    set name   ${prefix}_[llength $buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [ct_iterm $buffer 1] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set emptied {}
+    foreach inst $members {
+      set iterm [cts_clock_iterm $inst]
+      set old   [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $output
+      lappend emptied $old
+    }
+
+    # The buffer's own delay, read with a trial input on the nearest net
+    set best ""
+    set best_error 1e9
+    set nearest ""
+    set nearest_distance 1e18
+    foreach entry $nets {
+      lassign $entry net at nx ny
+      set distance [expr {hypot($nx - $x, $ny - $y)}]
+      if {$distance < $nearest_distance && $net ni $emptied} {
+        set nearest $net
+        set nearest_distance $distance
+      }
+    }
+    [ct_iterm $buffer 0] connect $nearest
+    estimate_parasitics -placement
+    set input_pin  [get_pins $name/A]
+    set output_pin [get_pins $name/Y]
+    set delay [expr {[ct_arrival clk $output_pin ss] - [ct_arrival clk $input_pin ss]}]
+    [ct_iterm $buffer 0] disconnect
+
+    set target [expr {$mean - $offset - $delay}]
+    foreach entry $nets {
+      lassign $entry net at nx ny
+      if {$net in $emptied || [expr {hypot($nx - $x, $ny - $y)}] > $reach * $dbu} {
+        continue
+      }
+      if {abs($at - $target) < $best_error} {
+        set best $net
+        set best_error [expr {abs($at - $target)}]
+        set best_at $at
+      }
+    }
+    if {$best eq ""} {
+      error "clock tree: no tree net within $reach um of $name"
+    }
+    [ct_iterm $buffer 0] connect $best
+    foreach old [lsort -unique $emptied] {
+      if {[llength [$old getITerms]] == 1} {
+        set leaf [[ct_iterm $old 1] getInst]
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $old
+      }
+    }
+    lappend buffers $buffer
+    puts [format "clock tree: %d registers on %s, driven from %s (%.1f ps at SS, aimed at %.1f)" \
+      [llength $members] $name [$best getName] $best_at $target]
+  }
+  return $buffers
+}
+
+set port_registers [cts_port_registers {cand_valid cand_data*} 4]
+set early_copies   [cts_early_sinks $port_registers [flow_setting port_register_offset] 25 100.0 early_cand]
+
+# The trees are evened out again on the global routes; the early leaves keep
+# their buffers and wires as they are.
+foreach copy $early_copies {
+  set_dont_touch [get_cells [$copy getName]]
+  set_dont_touch [get_nets [[[ct_iterm $copy 1] getNet] getName]]
+}
+detailed_placement
+estimate_parasitics -placement
+# ---- lower engines ------------------------------------------------------------
+
+# Each fill net reaches a lower engine's pin over a 200 um trunk across the
+# upper engine, where no repeater can stand, and sign-off's extraction prices
+# that stage at about 195 ps. With repair on the extracted wires the fill
+# paths into the lower engines still missed by up to 52 ps, while the lower
+# engines' outputs kept 68 ps or more. The lower engines' clock pins are
+# therefore reached later, through delay buffers of their own.
+proc cts_late_pin {instance delay} {
+  set pin   [get_pins $instance/clk]
+  set start [ct_arrival clk $pin ss]
+  set count 0
+  set cells {}
+  while {[ct_arrival clk $pin ss] - $start < $delay && $count < 6} {
+    set name late_${instance}_$count
+    insert_buffer -load_pins $pin -buffer_cell BUFx4f_ASAP7_75t_L -buffer_name $name
+    lappend cells [get_full_name [get_cells $name*]]
+    estimate_parasitics -placement
+    incr count
+  }
+  foreach cell $cells {
+    set_dont_touch [get_cells $cell]
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells $cell] -filter "direction == output"]]
+  }
+  puts [format "clock tree: %s/clk %.1f ps later at SS through %d buffers" $instance \
+    [expr {[ct_arrival clk $pin ss] - $start}] $count]
+}
+
+foreach engine [fp_macros bpr_engine *] {
+  if {[lindex [$engine getLocation] 1] == [tcl::mathfunc::min {*}[lmap other [fp_macros bpr_engine *] { lindex [$other getLocation] 1 }]]} {
+    cts_late_pin [$engine getName] [flow_setting lower_engine_delay]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+set arrivals [ct_register_arrivals clk ss]
+set mean     [ct_mean [dict values $arrivals]]
+set names    [lmap inst $port_registers { string map {\\ ""} [$inst getName] }]
+set offsets  {}
+dict for {pin at} $arrivals {
+  if {[string map {\\ ""} [string range $pin 0 [string last / $pin]-1]] in $names} {
+    lappend offsets [expr {$at - $mean}]
+  }
+}
+if {[llength $offsets] != [llength $port_registers]} {
+  error "clock tree: [llength $offsets] of [llength $port_registers] candidate port registers have an arrival"
+}
+puts [format "clock tree: %d candidate port registers on %d early leaves, %.1f to %.1f ps from the registers' mean at SS" \
+  [llength $port_registers] [llength $early_copies] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+
 # The trunks are balanced as if they ran on the clock layers, but the router
 # took some of them in the fill band down to M4 and M2, which left the
 # registers there 60 ps late. They are held to the clock layers.
@@ -83,6 +316,33 @@ estimate_parasitics -placement
 flow_step repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin [flow_setting hold_margin]
+
+# ---- port buffers -----------------------------------------------------------
+
+# Every input that switches meets one buffer first. After the repairs of the
+# fourth layout rst_n went straight to two port gate flops beside its buffer,
+# which sign-off's port buffer rule fails. Such a port gets a buffer of its
+# own, which later repairs may not take away.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {![llength $loads]} {
+    continue
+  }
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set name port_[regsub -all {\W} [$bterm getName] _]
+  insert_buffer -load_pins [get_pins [lmap iterm $loads { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]] -buffer_cell BUFx4f_ASAP7_75t_L \
+    -buffer_name $name
+  set_dont_touch [get_cells $name*]
+  puts "ports: [$bterm getName] met [llength $loads] loads with no buffer; $name now takes them"
+}
+
 detailed_placement
 check_placement
 

@@ -182,8 +182,10 @@ write_verilog $flow_build/$out.v
 
 # ---- parasitics -------------------------------------------------------------
 
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $flow_build/$out.spef
+# As after the base's routing, in OpenROAD from the DEF (extract.tcl).
+set ::env(EXTRACT_DEF)  $flow_build/$out.def
+set ::env(EXTRACT_SPEF) $flow_build/$out.spef
+exec openroad -no_splash -no_init -exit flow/extract.tcl > $flow_build/${out}_extract.log 2>@1
 read_spef $flow_build/$out.spef
 flow_report $round [concat [list period_ps $clk_period router_drc $violations] [ct_figures clk] [ct_figures pclk]]
 

@@ -122,6 +122,14 @@ foreach inst $macros {
   fp_pin_side_density $inst $keepout $pin_strip $pin_density
 }
 
+# The fill band holds the fill registers, their buffers and the repeaters of
+# the fill nets. With a port gate pair per output, detailed routing left
+# 3,138 markers there, over the channel between the columns, where global
+# routing stood at capacity and the band's cells sat at the placement's
+# density. The band is held to a lower density (settings).
+fp_density_box $core_x [expr {$array_top + $keepout}] $core_right [expr {$macro_bottom - $keepout}] \
+  [flow_setting fill_band_density]
+
 # ---- taps -------------------------------------------------------------------
 
 tapcell -distance 24 \

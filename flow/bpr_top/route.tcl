@@ -65,41 +65,101 @@ if {$antennas > 0} {
 
 # ---- detailed route ---------------------------------------------------------
 
-detailed_route -output_drc $flow_build/route_drc.rpt -verbose 1
-flow_hook after_detailed_route
-
 # The router's last rounds left seven markers on four signal nets, which it
 # could not open from the wires around them. Where the check marks signal
 # nets, their wires are removed and routed once more, first this time. The
 # supply nets' wires stay. With the clock trees evened out on the global
 # routes, one pass moved the markers onto two neighbouring nets, so each pass
 # takes along the nets of the passes before. The second cleared them.
-set marked {}
-foreach pass {1 2 3} {
-  if {![flow_check_routing]} {
-    break
-  }
-  set listing [open $flow_build/route_check.rpt]
-  foreach {match name} [regexp -all -inline {net:(\S+)} [read $listing]] {
-    if {[[[ord::get_db_block] findNet $name] getSigType] ni {POWER GROUND}} {
-      lappend marked $name
-    }
-  }
-  close $listing
-  set marked [lsort -unique $marked]
-  if {![llength $marked]} {
-    break
-  }
-  foreach name $marked {
-    set wire [[[ord::get_db_block] findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "route: [llength $marked] marked nets routed again: $marked"
-  detailed_route -output_drc $flow_build/route_drc.rpt -verbose 1 -first_nets $marked
+proc route_detailed {tag} {
+  global flow_build
+  detailed_route -output_drc $flow_build/${tag}_drc.rpt -verbose 1
   flow_hook after_detailed_route
+  set marked {}
+  foreach pass {1 2 3} {
+    if {![flow_check_routing]} {
+      break
+    }
+    set listing [open $flow_build/route_check.rpt]
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $listing]] {
+      if {[[[ord::get_db_block] findNet $name] getSigType] ni {POWER GROUND}} {
+        lappend marked $name
+      }
+    }
+    close $listing
+    set marked [lsort -unique $marked]
+    if {![llength $marked]} {
+      break
+    }
+    foreach name $marked {
+      set wire [[[ord::get_db_block] findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "route: [llength $marked] marked nets routed again: $marked"
+    detailed_route -output_drc $flow_build/${tag}_drc.rpt -verbose 1 -first_nets $marked
+    flow_hook after_detailed_route
+  }
 }
+
+route_detailed route
+
+# ---- parasitics -------------------------------------------------------------
+
+# The routed wires are extracted as sign-off extracts them (extract.tcl), in
+# OpenROAD from the DEF.
+proc route_extract {stage} {
+  global flow_build flow_level
+  set ::env(EXTRACT_DEF)  $flow_build/$stage.def
+  set ::env(EXTRACT_SPEF) $flow_build/$stage.spef
+  exec openroad -no_splash -no_init -exit flow/extract.tcl > $flow_build/${stage}_extract.log 2>@1
+  read_spef $flow_build/$stage.spef
+}
+
+# ---- repair on the routed wires ---------------------------------------------
+
+# Repair before routing saw the wires as the global routes forecast them.
+# The fourth top then failed sign-off on 39 slew limits and on setup into the
+# lower engines, on wires that the forecast had priced far below their
+# extraction. The routed wires are extracted, and slew, capacitance, setup
+# and hold are repaired on them, as in a timing ECO round: only new and
+# resized cells move, and only the nets that they touch are routed again.
+write_def $flow_build/routed.def
+route_extract routed
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+
+set block [ord::get_db_block]
+set start_cells {}
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getWidth] [$inst getPlacementStatus]]
+}
+
+global_route -start_incremental
+flow_step repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup
+repair_timing -hold -hold_margin [flow_setting hold_margin] -allow_setup_violations
+
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_cells $name] && ![$inst isFixed]
+      && [lindex [dict get $start_cells $name] 0] == [[$inst getMaster] getWidth]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_cells $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus [lindex [dict get $start_cells $name] 1]
+  }
+}
+check_placement
+global_route -end_incremental
+
+route_detailed repair
 
 # ---- fill -------------------------------------------------------------------
 
@@ -114,9 +174,7 @@ set violations [flow_check_routing]
 # router's patches.
 flow_save final
 
-# ---- parasitics -------------------------------------------------------------
+# ---- final parasitics -------------------------------------------------------
 
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $flow_build/final.spef
-read_spef $flow_build/final.spef
+route_extract final
 flow_report route [concat [list overflow $overflow antennas $antennas router_drc $violations] [ct_figures clk] [ct_figures pclk]]
