@@ -57,6 +57,15 @@ set setting(bpr_top.fill_trunk_pitch)     0.240
 set setting(bpr_top.fill_trunk_reach)     40.0
 set setting(bpr_top.fill_stub_layers)     {M2 M6}
 
+# Fill trunks whose slew at SS, in ps, lies over the first figure after
+# routing are routed again ahead of the other nets, and those still over the
+# second keep their M7 neighbours at the spacing, in um (the repeaters'
+# limit is 320 ps). The extraction rules give 0.051 fF/um a side at 0.096 um
+# against 0.12 to 0.14 at the least spacing.
+set setting(bpr_top.fill_trunk_slew)      280.0
+set setting(bpr_top.fill_trunk_spaced)    300.0
+set setting(bpr_top.fill_trunk_spacing)   0.096
+
 # Clock trees and repair, in ps. Each ps of hold margin costs the candidate
 # ports about 2 ps of setup at SS, so the margin is kept small. The repairs
 # after the tree leave out the RVT buffers.

@@ -234,6 +234,23 @@ proc cts_early_sinks {registers offset group reach prefix} {
 set port_registers [cts_port_registers {cand_valid cand_data*} 4]
 set early_copies   [cts_early_sinks $port_registers [flow_setting port_register_offset] 25 100.0 early_cand]
 
+# The gated outputs leave from the port gate's second flops and, for
+# cand_ready, from its register, beside the pins. The tree had reached the
+# cand_ready gate flop about 45 ps after the registers' mean, which left its
+# path 0.7 ps short at 714 ps. Each of these hangs on a buffer of its own,
+# aimed at the mean.
+set gate_registers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  if {[string match *u_gate_second $name] || [string match {u_cand.cand_ready$*} $name]} {
+    lappend gate_registers $inst
+  }
+}
+if {[llength $gate_registers] != 5} {
+  error "clock tree: [llength $gate_registers] gate flops and cand_ready registers found, expected 5"
+}
+lappend early_copies {*}[cts_early_sinks $gate_registers 0.0 1 100.0 gate_clock]
+
 # The trees are evened out again on the global routes; the early leaves keep
 # their buffers and wires as they are.
 foreach copy $early_copies {

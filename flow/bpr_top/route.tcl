@@ -71,11 +71,15 @@ if {$antennas > 0} {
 # supply nets' wires stay. With the clock trees evened out on the global
 # routes, one pass moved the markers onto two neighbouring nets, so each pass
 # takes along the nets of the passes before. The second cleared them.
-proc route_detailed {tag} {
+proc route_detailed {tag {first {}}} {
   global flow_build
-  detailed_route -output_drc $flow_build/${tag}_drc.rpt -verbose 1
+  if {[llength $first]} {
+    detailed_route -output_drc $flow_build/${tag}_drc.rpt -verbose 1 -first_nets $first
+  } else {
+    detailed_route -output_drc $flow_build/${tag}_drc.rpt -verbose 1
+  }
   flow_hook after_detailed_route
-  set marked {}
+  set marked $first
   foreach pass {1 2 3} {
     if {![flow_check_routing]} {
       break
@@ -125,41 +129,91 @@ proc route_extract {stage} {
 # extraction. The routed wires are extracted, and slew, capacitance, setup
 # and hold are repaired on them, as in a timing ECO round: only new and
 # resized cells move, and only the nets that they touch are routed again.
-write_def $flow_build/routed.def
-route_extract routed
-report_tns
-report_worst_slack -max
-report_worst_slack -min
+#
+# The fifth top still left 39 fill trunks over the slew limit at sign-off,
+# all outliers: a median trunk has 2.7 kohm, those had up to 6.1 kohm, where
+# the router had taken them round on the lower layers. Their wires are
+# removed and routed again ahead of the others. A second pass mends what the
+# first pass's routing left, on wires extracted again, and so on.
+proc route_slow_trunks {limit {rule ""}} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match fill_trunk* [$inst getName]]} {
+      continue
+    }
+    set net  [[ct_iterm $inst 1] getNet]
+    set slew 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin  [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      }
+    }
+    if {$slew > $limit} {
+      if {$rule ne ""} {
+        assign_ndr -ndr $rule -net [$net getName]
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      lappend nets [$net getName]
+    }
+  }
+  puts "route: [llength $nets] fill trunks over $limit ps of slew are routed again first[expr {$rule eq "" ? "" : " under $rule"}]"
+  return $nets
+}
 
+# In the second pass the trunks still over the limit are those whose
+# neighbours run at the least spacing on both sides for their whole length
+# (54 fF against a median of 26 fF); they keep their neighbours at the
+# spacing of the settings. The third pass repairs slew and capacitance alone.
+create_ndr -name fill_trunk -spacing [list M7 [flow_setting fill_trunk_spacing]]
 set block [ord::get_db_block]
-set start_cells {}
-foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] [list [[$inst getMaster] getWidth] [$inst getPlacementStatus]]
-}
+foreach pass {1 2 3} {
+  write_def $flow_build/routed.def
+  route_extract routed
+  report_tns
+  report_worst_slack -max
+  report_worst_slack -min
 
-global_route -start_incremental
-flow_step repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup
-repair_timing -hold -hold_margin [flow_setting hold_margin] -allow_setup_violations
-
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_cells $name] && ![$inst isFixed]
-      && [lindex [dict get $start_cells $name] 0] == [[$inst getMaster] getWidth]} {
-    $inst setPlacementStatus LOCKED
+  set start_cells {}
+  foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] [list [[$inst getMaster] getWidth] [$inst getPlacementStatus]]
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_cells $name] && [$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus [lindex [dict get $start_cells $name] 1]
+  set first {}
+  if {$pass == 1} {
+    set first [route_slow_trunks [flow_setting fill_trunk_slew]]
+  } elseif {$pass == 2} {
+    set first [route_slow_trunks [flow_setting fill_trunk_spaced] fill_trunk]
   }
-}
-check_placement
-global_route -end_incremental
 
-route_detailed repair
+  global_route -start_incremental
+  flow_step repair_design -slew_margin 5 -cap_margin 5
+  if {$pass < 3} {
+    repair_timing -setup
+    repair_timing -hold -hold_margin [flow_setting hold_margin] -allow_setup_violations
+  }
+
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name] && ![$inst isFixed]
+        && [lindex [dict get $start_cells $name] 0] == [[$inst getMaster] getWidth]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus [lindex [dict get $start_cells $name] 1]
+    }
+  }
+  check_placement
+  global_route -end_incremental
+
+  route_detailed repair$pass $first
+}
 
 # ---- fill -------------------------------------------------------------------
 
