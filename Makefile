@@ -504,25 +504,39 @@ $(foreach level,$(LEVELS),$(level)-audit): %-audit:
 # ---- hand-off ---------------------------------------------------------------
 
 # The views that chip integration takes, gathered in build/handoff with their
-# checksums: for the unit the GDS (engines included), abstract, a timing view
-# for each corner, the netlist, the parasitics and the resolved constraints,
-# and the engine's netlist and parasitics beside them for flat timing.
+# checksums, one folder per revision: base (741 ps) and bin714 (the ECO
+# revision at 714 ps). Each holds, for the top and the engine, the GDS, the
+# abstract, a timing view for each corner, the netlist and the parasitics;
+# the top's resolved constraints of the functional mode; and in sdc/ the
+# constraints of both modes and levels as the flow reads them (the bin's at
+# clk_period = 714).
 HANDOFF_DIR = $(BUILD)/handoff
 
+# $(call handoff_revision,FOLDER,TOP_DIR,ENGINE_DIR,PERIOD)
+define handoff_revision
+	@mkdir -p $(1)/sdc
+	$(call write_netlist,bpr_top,$(2)/final.def,$(1)/bpr_top.v)
+	$(call write_netlist,bpr_engine,$(3)/final.def,$(1)/bpr_engine.v)
+	cp $(2)/final.gds $(1)/bpr_top.gds
+	cp $(3)/final.gds $(1)/bpr_engine.gds
+	cp $(2)/bpr_top.lef $(2)/bpr_top_ss.lib $(2)/bpr_top_tt.lib $(2)/bpr_top_ff.lib $(1)/
+	cp $(3)/bpr_engine.lef $(3)/bpr_engine_ss.lib $(3)/bpr_engine_tt.lib $(3)/bpr_engine_ff.lib $(1)/
+	cp $(2)/bpr_top_final.sdc $(1)/bpr_top.func.sdc
+	cp $(2)/final.spef $(1)/bpr_top.spef
+	cp $(3)/final.spef $(1)/bpr_engine.spef
+	cp constraints/bpr_top.sdc constraints/bpr_top.shift.sdc constraints/bpr_engine.sdc \
+	  constraints/bpr_engine.shift.sdc constraints/ports.sdc $(1)/sdc/
+	echo "set clk_period $(4)" > $(1)/sdc/period.sdc
+	@rm -f $(1)/*.log
+	cd $(1) && sha256sum $$(find . -type f ! -name SHA256SUMS | sort) > SHA256SUMS
+endef
+
 .PHONY: handoff
-handoff: bpr_top-gds bpr_top-views
+handoff: bpr_top-gds bpr_top-views bpr_top-eco
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	$(call write_netlist,bpr_top,$(BUILD)/bpr_top/final.def,$(HANDOFF_DIR)/bpr_top.v)
-	$(call write_netlist,bpr_engine,$(BUILD)/bpr_engine/final.def,$(HANDOFF_DIR)/bpr_engine.v)
-	cp $(BUILD)/bpr_top/final.gds $(HANDOFF_DIR)/bpr_top.gds
-	cp $(BUILD)/bpr_top/bpr_top.lef $(BUILD)/bpr_top/bpr_top_ss.lib $(BUILD)/bpr_top/bpr_top_tt.lib \
-	  $(BUILD)/bpr_top/bpr_top_ff.lib $(HANDOFF_DIR)/
-	cp $(BUILD)/bpr_top/bpr_top_final.sdc $(HANDOFF_DIR)/bpr_top.sdc
-	cp $(BUILD)/bpr_top/final.spef $(HANDOFF_DIR)/bpr_top.spef
-	cp $(BUILD)/bpr_engine/final.spef $(HANDOFF_DIR)/bpr_engine.spef
-	@rm -f $(HANDOFF_DIR)/*.log
-	cd $(HANDOFF_DIR) && sha256sum $$(ls | grep -v '^SHA256SUMS$$') > SHA256SUMS
-	@echo "hand-off views in $(HANDOFF_DIR):"; cat $(HANDOFF_DIR)/SHA256SUMS
+	$(call handoff_revision,$(HANDOFF_DIR)/base,$(BUILD)/bpr_top,$(BUILD)/bpr_engine,741.0)
+	$(call handoff_revision,$(HANDOFF_DIR)/bin714,$(BUILD)/bpr_top_eco,$(BUILD)/bpr_engine_eco,714.0)
+	@echo "hand-off views in $(HANDOFF_DIR):"; cat $(HANDOFF_DIR)/base/SHA256SUMS $(HANDOFF_DIR)/bin714/SHA256SUMS
 
 # ---- sign-off ---------------------------------------------------------------
 

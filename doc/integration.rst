@@ -38,8 +38,16 @@ runs from its start state for those cycles, so each reset must be held for
 at least three cycles of its clock before any stream starts.
 
 The port budgets count from the mean clock arrival at the block's registers.
-In the routed layout that mean lies about 480 ps after the ``clk`` pin at SS
-and 280 ps at FF.
+In the routed layout that mean lies about 500 ps after the ``clk`` pin at SS
+and 305 ps at FF. Two groups of sinks are clocked apart on purpose. The 97
+registers that take ``cand_valid`` and ``cand_data`` are reached 48 to 95 ps
+before the mean at SS, so that the candidate inputs, which arrive at 65% of
+the period with no minimum delay, meet hold at FF without hold buffers; the
+chip sees no difference at the pins, but the hold margin of those inputs
+rests on that offset. The two lower engines' clock pins are reached about
+65 ps later than the others, which gives the fill paths into them the time
+that their 200 um trunks across the upper engines take. The port gate flops
+and the ``cand_ready`` register are aimed at the mean.
 
 3 Scan
 ======
@@ -81,31 +89,41 @@ per 256x256, 256x128, 64x256 and 128x64 macro.
 5 Views
 =======
 
-``make handoff`` writes the block's views to ``build/handoff`` with a
-checksum list. The GDS holds the engines' layouts. The timing views are
-written one corner to a session from the routed layout and its extracted
-parasitics, with the engines' own views inside, and without port drivers.
-The constraints are those of functional mode as the analysis resolved them
-after the clock trees were built.
+``make handoff`` writes the views of both revisions to ``build/handoff``,
+one folder each (``base`` at 741 ps and ``bin714`` at 714 ps), with a
+checksum list in each. The GDS of the top holds the engines' layouts. The
+timing views are written one corner to a session from the routed layout and
+its extracted parasitics, with the engines' own views inside, and without
+port drivers.
 
-.. table:: Hand-off views
+.. table:: Hand-off views of each revision
 
-   ======================  ====================================================
-   File                    Contents
-   ======================  ====================================================
-   ``bpr_top.gds``         layout, engines included
-   ``bpr_top.lef``         abstract, pins on M4 (west) and M5 (north, south)
-   ``bpr_top_ss.lib``      timing view at SS; ``_tt`` and ``_ff`` likewise
-   ``bpr_top.v``           routed netlist, the engines as instances
-   ``bpr_engine.v``        routed netlist of the engine
-   ``bpr_top.spef``        extracted parasitics of the top
-   ``bpr_engine.spef``     extracted parasitics of the engine
-   ``bpr_top.sdc``         resolved functional-mode constraints
-   ======================  ====================================================
+   =============================  ===============================================
+   File                           Contents
+   =============================  ===============================================
+   ``bpr_top.gds``                layout, engines included
+   ``bpr_engine.gds``             layout of the engine alone
+   ``bpr_top.lef``                abstract, pins on M4 (west) and M5 (north, south)
+   ``bpr_engine.lef``             abstract of the engine
+   ``bpr_top_ss.lib``             timing view at SS; ``_tt`` and ``_ff`` likewise
+   ``bpr_engine_ss.lib``          the engine's, likewise
+   ``bpr_top.v``                  routed netlist, the engines as instances
+   ``bpr_engine.v``               routed netlist of the engine
+   ``bpr_top.spef``               extracted parasitics of the top
+   ``bpr_engine.spef``            extracted parasitics of the engine
+   ``bpr_top.func.sdc``           functional-mode constraints as resolved after
+                                  the clock trees (port delays as numbers)
+   ``sdc/``                       the constraints of both modes and levels as
+                                  the flow reads them, with ``period.sdc``
+                                  setting ``clk_period`` for the revision
+   =============================  ===============================================
 
-The views come from a layout that is not signed off, so they carry its
-open items, which the README lists. Paths through the window and region
-SRAMs rest on their typical-only views and are estimates.
+The files in ``sdc/`` place the port budgets with ``at_mean_arrival``, a
+procedure of the sign-off command's helper, which the chip's own timing
+must provide or replace by the resolved numbers; only the functional mode's
+are given resolved. The views carry the open items that the README lists.
+Paths through the window and region SRAMs rest on their typical-only views
+and are estimates.
 
 6 Revisions
 ===========
@@ -115,6 +133,6 @@ timing ECO rounds on the base's routed databases, which change only cell
 sizes, thresholds and buffers: ``make bpr_engine-eco`` writes the engine's
 bin (LEF, Liberty per corner, GDS) to ``build/bpr_engine_eco``, and
 ``make bpr_top-eco`` the top's to ``build/bpr_top_eco`` with the engine's bin
-inside. Only the engine's bin has been judged by a whole sign-off run; the
-top's bin does not meet 714 ps (README section 3), and ``make handoff``
-gathers the base revision alone.
+inside. The chip's faster bin uses the ``bin714`` folder of the hand-off, whose
+top holds the engine's bin. The sign-off status of each revision is in the
+README.

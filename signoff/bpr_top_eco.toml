@@ -155,8 +155,10 @@ workload = "test=workload +period_ns=0.714"
 [frozen]
 start  = "build/bpr_top/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "placement"]
-except = ["hold15164", "hold15224", "hold15324", "input12213"]
-reason = "hold15164, hold15224 and hold15324 (hold buffers) and input12213 (the input buffer of a candidate data port) were widened from BUFx2 to BUFx4 by the round's repair, and the legalizer moved each less than 3 um to fit the wider cell; they stay on the same nets"
+except = ["hold15349", "hold15368", "hold15381", "hold15468", "hold15470",
+          "hold15482", "hold15506", "hold15512", "hold15513", "hold15520",
+          "u_cand.accepted_data[72]$_DFF_P_", "u_cand.accepted_data[83]$_DFF_P_", "u_cand.accepted_data[88]$_DFF_P_"]
+reason = "ten hold buffers and three candidate input registers on the candidate port paths were widened or swapped to a wider flavour by the round's repair, and the legalizer moved each less than 1 um (at most 0.65 um) to fit the wider cell; they stay on the same nets and clock"
 
 # ---- goals ------------------------------------------------------------------
 
