@@ -48,6 +48,10 @@ extracted parasitics. Area is the standard-cell area without macros.
    top-signoff-4        bpr_top     signoff  -50.7        -982    +6.9   0         0      5,536     top_closure.rst
    engine-eco-1         bpr_engine  eco      +10.1        0       +6.1   --        0      9,968     engine_eco.rst
    engine-eco-signoff   bpr_engine  signoff  +11.7        0       +6.2   0         0      9,886     engine_eco.rst
+   top-route-5a         bpr_top     route    -1.6         -2      +8.5   0         0      --        top_closure.rst
+   top-quick-5a         bpr_top     signoff  -1.4         -1      --     --        --     --        top_closure.rst
+   top-route-5          bpr_top     route    -0.9         -1      +6.6   0         0      6,193     top_closure.rst
+   top-eco-5            bpr_top     eco      0.0 (+3.6)   0       +6.6   --        0      6,195     top_closure.rst
    ===================  ==========  =======  ===========  ======  =====  ========  =====  ========  ===================
 
 A WNS of 0.0 means that no endpoint fails; the worst slack follows in
@@ -71,3 +75,11 @@ markers after detailed routing. ``top-signoff-3`` ran out of disk space in
 its timing checks and has no figures. ``engine-eco-1`` is the first timing
 ECO round of the engine at 714 ps (its period); its area includes the
 added hold buffers.
+
+The rows from ``top-route-5a`` on come from the fifth top layout
+(``runs/top_closure.rst`` section 9): ``top-route-5a`` is the flow of commit
+``1aae717`` and ``top-quick-5a`` the sign-off command's slack and
+electrical checks on it (``--only``); ``top-route-5`` is the flow of commit
+``ac17f4e`` and ``top-eco-5`` the first timing ECO round of the top at
+714 ps on it. From ``top-route-5a`` on, the route and ECO figures are read
+on the same extraction as sign-off's.

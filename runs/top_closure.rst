@@ -251,8 +251,10 @@ layout of commit ``e0d4533`` as commit ``42da777`` builds it) read:
    SIGNOFF FAIL bpr_top (not signed off): 26 passed; failed: electrical;
    open: crossings, slack
 
-The broadcast fill pins no longer break the slew limit, the gate-level bench
-passes from every start state, and DRC passes with the dense grid. Two new
+The gate-level bench passes from every start state, and DRC passes with the
+dense grid. (This paragraph first said that the broadcast fill pins no
+longer broke the slew limit; read again, 36 of the 39 pins over it were the
+lower engines' channel repeaters, ``fill_lower*/A``; section 9.) Two new
 misses came with the rework. The worst setup paths are now fill data into
 the lower engines through the channel stub repeaters: sign-off's extraction
 prices the stub stage about 60 ps above the route stage's own extraction
@@ -271,3 +273,102 @@ DRC of the top ran inside the whole sign-off run only. The port paths at
 714 ps were read by report-only timing on an earlier layout, not on
 ``top-route-4``. The fill band's routing margin (section 3) was not
 measured.
+
+9 Fifth Layout: Extraction, Clock Offsets and Repair After Routing
+===================================================================
+
+``top-route-5`` is the layout of commit ``ac17f4e`` (RTL of ``7b67f0b``,
+flow of ``1aae717`` and ``ac17f4e``), built at eight threads.
+
+9.1 Why the route stage saw the misses pass
+-------------------------------------------
+
+The route stage extracted its wires with the layout tool, and sign-off
+extracts them with OpenROAD from the same rules. On the fourth layout the
+two gave the same totals for a fill trunk (``net1605``: 2.78 and 2.79 kohm,
+51 and 54 fF), but the tool's network is finer (59 resistors against 10),
+and the timer read 66 ps of wire delay and 203 ps of slew from it against
+111 ps and 340 ps from sign-off's. The difference is the network, not the
+via resistance: the route stage's stage delay for ``fill_lower1604`` was
+133.6 ps, sign-off's 195.3 ps, and OpenROAD timing the layout tool's SPEF
+gave the route stage's figure. The route stage now hands its DEF to
+OpenROAD (``flow/extract.tcl``), whose SPEF, run on the fourth layout's
+DEF, equalled sign-off's byte for byte but for the date. Repair after
+routing, the route report, the views and the ECO rounds read that SPEF.
+
+9.2 Repair on the extracted wires
+---------------------------------
+
+After detailed routing the wires are extracted and slew, capacitance, setup
+and hold are repaired on them, as in a timing ECO round (only new and
+resized cells move, and only the nets they touch are routed again), in
+three passes. On ``top-route-5`` the first extraction read -80.1 ps
+(TNS -371 ps at SS, func); after pass 1 -9.5 ps, after passes 2 and 3 -0.9 ps. On ``top-route-5a`` (the flow of ``1aae717``, one pass) the route report read -1.6 ps, and ``signoff --only slack,electrical`` on it read -1.4 ps and 53 slew misses.
+
+9.3 Candidate ports: registers clocked early
+--------------------------------------------
+
+The 5% derates act on the whole latency at the ports, and the hold delay
+that the same gap asks at FF costs about 2.1 times as much at SS in hold
+buffers, against about 1.7 times for clock delay. The 97 registers that take
+``cand_valid`` and ``cand_data`` now hang on four buffers of their own,
+each driven from the tree net near its group of 25 whose arrival lies
+closest to 125 ps ahead of the registers' mean less the buffer's delay;
+they came 48 to 95 ps ahead at SS after the tree. A first try that hung
+copies of the leaf buffers two stages up the tree loaded nets that ran
+across the die: it made the registers below them late, and the port
+registers came out 19 to 40 ps behind the mean. The registers are listed
+under ``[[timing.offset]]`` in both top configurations. The port gate's
+second flops and the ``cand_ready`` register hang on buffers aimed at the
+mean: the tree had reached the ``cand_ready`` gate flop 45 ps late, which
+left its path 0.7 ps short at 714 ps in the first ECO round on
+``top-route-5a``.
+
+9.4 Fill paths: lower engines clocked later
+-------------------------------------------
+
+With repair on the extracted wires the fill paths into the lower engines
+still missed by up to 52 ps (``top-route-5a``, before the change below):
+each trunk crosses the upper engine, where no repeater can stand, and
+sign-off prices that stage at about 195 ps. The lower engines' outputs kept
+68 ps or more (engine 0) and 94 ps (engine 1). Their clock pins are now
+reached 65 and 67 ps later at SS through four delay buffers each. The
+engines' outputs are the lower engines' cost and status data into the
+collector.
+
+9.5 Slew on the trunks
+----------------------
+
+The trunks over the limit were outliers. On ``top-route-5a`` the median
+trunk had 2.7 kohm and 26 fF; the 39 over the limit had up to 6.1 kohm
+(routed round on lower layers) or 54 fF (neighbours at the least M7 spacing
+on both sides for the whole length). Attempts, in order:
+
+1. One repeater per column for both engines (``top-route-3``): 515 ps.
+2. Three repeaters per net and column (``top-route-4``): 36 of the lower
+   engines' channel repeaters over the limit at sign-off, up to 349 ps.
+3. A 0.096 um M7 spacing rule on every trunk before global routing: a fifth
+   of the die over capacity, 200% at the channel between the rows; stopped
+   at global routing.
+4. The same rule on the 33 trunks over 290 ps after routing, and routing
+   them again: 5,600 router markers; stopped.
+5. Routing the trunks over 280 ps again first (42 of them), then the rule
+   on those still over 300 ps (8), then repair of slew alone
+   (``top-route-5``): 2 trunks over the limit (358 and 360 ps).
+
+The other 11 slew misses of ``top-route-5`` are nets from a driver above
+the upper engines to a load below them, or the reverse (cost data of the
+lower engines into the collector, scan inputs of the engines), which
+repair could not buffer, since no buffer can stand over the engine
+(RSZ-9430 in pass 3).
+
+9.6 Port gate and port buffers
+------------------------------
+
+The port gate is back to a pair of flops per gated output (``7b67f0b``), so
+that each first stage feeds one flop, and the crossings check passes. Its
+layout had left 3,138 router markers in the fill band over the channel
+between the columns, where the band's cells sat at the placement's density;
+the band is held to 50% now, and the layout routes clean. After the tree,
+every input that meets logic with no buffer gets a port buffer; ``rst_n``
+now meets one buffer.
