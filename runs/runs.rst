@@ -52,6 +52,12 @@ extracted parasitics. Area is the standard-cell area without macros.
    top-quick-5a         bpr_top     signoff  -1.4         -1      --     --        --     --        top_closure.rst
    top-route-5          bpr_top     route    -0.9         -1      +6.6   0         0      6,193     top_closure.rst
    top-eco-5            bpr_top     eco      0.0 (+3.6)   0       +6.6   --        0      6,195     top_closure.rst
+   top-signoff-5        bpr_top     signoff  -0.2         0       +6.6   0         0      5,784     top_closure.rst
+   top-signoff-5b       bpr_top     signoff  --           --      --     --        --     --        top_closure.rst
+   engine-signoff-5     bpr_engine  signoff  +15.7        0       +2.5   0         0      9,867     top_closure.rst
+   engine-eco-signoff5  bpr_engine  signoff  +11.7        0       +6.2   0         0      9,886     top_closure.rst
+   top-eco-signoff-5    bpr_top     signoff  0.0          0       --     --        --     --        top_closure.rst
+   top-eco-signoff-5b   bpr_top     signoff  --           --      --     --        --     --        top_closure.rst
    ===================  ==========  =======  ===========  ======  =====  ========  =====  ========  ===================
 
 A WNS of 0.0 means that no endpoint fails; the worst slack follows in
@@ -82,4 +88,11 @@ The rows from ``top-route-5a`` on come from the fifth top layout
 electrical checks on it (``--only``); ``top-route-5`` is the flow of commit
 ``ac17f4e`` and ``top-eco-5`` the first timing ECO round of the top at
 714 ps on it. From ``top-route-5a`` on, the route and ECO figures are read
-on the same extraction as sign-off's.
+on the same extraction as sign-off's. ``top-signoff-5`` is the whole run on
+``top-route-5``, ``top-signoff-5b`` its levels, power and drop checks again
+once ``engine-signoff-5`` (the engine's whole run on the same GDS as
+``engine-signoff-3``) stood; ``engine-eco-signoff5`` is the engine bin's
+whole run again; ``top-eco-signoff-5`` is the top bin's whole run, ended by
+the machine's memory limit after its mutants check (slack passed at 714 ps,
+no hold figure kept), and ``top-eco-signoff-5b`` its remaining checks
+(``runs/top_closure.rst`` section 9.7).

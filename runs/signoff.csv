@@ -40,7 +40,7 @@ bpr_top,hold_slack_ns,0.006595
 bpr_top,max_delays_ns,0.741
 bpr_top,pair_cycles_over_plan,-4.71
 bpr_top,period_ns,0.741
-bpr_top,power_mw,88.2839
+bpr_top,power_mw,402.417
 bpr_top,setup_slack_ns,-0.0002
 bpr_top,synth_cells,22102
 bpr_top,timed_endpoints,32764

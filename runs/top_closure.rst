@@ -372,3 +372,84 @@ between the columns, where the band's cells sat at the placement's density;
 the band is held to 50% now, and the layout routes clean. After the tree,
 every input that meets logic with no buffer gets a port buffer; ``rst_n``
 now meets one buffer.
+
+9.7 Results
+-----------
+
+.. table:: Main figures, fourth and fifth layouts
+
+   =====================  ==============  ==================  =====
+   Figure                 top-signoff-4   top-signoff-5       Limit
+   =====================  ==============  ==================  =====
+   setup slack, SS func   -50.7 ps        -0.2 ps             0
+   failing endpoints      45              1                   0
+   hold slack             +6.9 ps         +6.6 ps             0
+   slew misses, SS        39 pins         13 pins             0
+   static drop VDD / VSS  1.14 / 1.18%    1.14 / 1.18%        2%
+   crossings              open            passed              --
+   port buffers           failed          passed              --
+   gate-level bench       24 of 24        24 of 24            --
+   DRC, LVS, routing      passed          passed              --
+   routed cells           36,923          39,907              --
+   =====================  ==============  ==================  =====
+
+.. table:: Routed cells of top-route-5 by kind (make bpr_top-cells)
+
+   ==========  ======  =====
+   Kind        Cells   Share
+   ==========  ======  =====
+   logic       16,335  40.9%
+   registers   5,812   14.6%
+   repair      8,113   20.3%
+   hold        4,458   11.2%
+   repeaters   4,002   10.0%
+   port        713     1.8%
+   clock       400     1.0%
+   tie         74      0.2%
+   ==========  ======  =====
+
+The fifth whole run (``signoff run signoff/bpr_top.toml -j 5 --record``,
+the layout of commit ``ac17f4e``) read:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, equiv, design, coverage, bench, rtl,
+         crossings (8 of 8), gatesim (24 of 24), mutants, power, grid,
+         placement, parasitics, corners, clocks (97 listed registers not
+         held to the mean), constrained, exceptions, sdc, lvs, ir, macros,
+         routing, drc, goals
+   OPEN  electrical   7 of 13: slew/func/SS 13 pins over; worst
+                      load_slew12744/A 0.3685 ns (at most 0.32)
+   OPEN  slack        41 of 42: setup/func/SS -0.0002 ns,
+                      u_dispatch.record_bank to u_dispatch.desc_data[268];
+                      1 of 16171 endpoints miss
+   FAIL  levels       bpr_engine: no run of its own has judged this GDS
+   SIGNOFF FAIL bpr_top (not signed off): 26 passed; failed: levels;
+   open: slack, electrical
+
+The engine's own sign-off run had been left in a build folder that was
+cleared before this run, so ``levels`` found none, and the power and drop
+checks counted the engines with no power of their own (88.3 mW for the
+top). The engine's whole run was made again on the same GDS
+(``engine-signoff-5``: SIGNOFF PASS, 28 checks), and the top's
+``levels``, ``power`` and ``ir`` checks were run again with it
+(``top-signoff-5b``, ``--only``): levels, power (402.4 mW, each engine with the 78.53 mW of its own run) and ir (1.14% VDD, 1.18% VSS) passed. The drop figures in the
+table are that run's.
+
+The bin (``top-eco-5``) was judged by ``signoff run
+signoff/bpr_top_eco.toml``. The whole run was ended by the machine's
+memory limit after its mutants check, while the engines' two runs and CI
+shared the machine: every check that it reached passed (frozen with the 13
+listed moves, slack at 714 ps, crossings, gatesim, lvs, grid, placement)
+except electrical, open on the base's slew misses. Its remaining checks
+were run with ``--only`` (``top-eco-signoff-5b``): ECO_REST_RESULT.
+
+9.8 Not Checked
+---------------
+
+The port paths at 714 ps were read by report-only timing of the base
+(``clk_period`` 714, the base's SPEF): the candidate inputs miss by up to
+6.2 ps and ``cand_ready`` by 5.4 ps there, which the bin's round closes;
+the issue's aim of no failing port path on the base at 714 ps is not met.
+The worst flat-timing path (-18.0 ps) was not read. The spacing rule's own
+spacing on the eight spaced trunks was not checked.
