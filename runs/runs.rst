@@ -94,5 +94,5 @@ once ``engine-signoff-5`` (the engine's whole run on the same GDS as
 ``engine-signoff-3``) stood; ``engine-eco-signoff5`` is the engine bin's
 whole run again; ``top-eco-signoff-5`` is the top bin's whole run, ended by
 the machine's memory limit after its mutants check (slack passed at 714 ps,
-no hold figure kept), and ``top-eco-signoff-5b`` its remaining checks
-(``runs/top_closure.rst`` section 9.7).
+no hold figure kept), and ``top-eco-signoff-5b`` its remaining checks, which had not finished
+when the table was written (``runs/top_closure.rst`` section 9.7).

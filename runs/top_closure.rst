@@ -442,7 +442,11 @@ memory limit after its mutants check, while the engines' two runs and CI
 shared the machine: every check that it reached passed (frozen with the 13
 listed moves, slack at 714 ps, crossings, gatesim, lvs, grid, placement)
 except electrical, open on the base's slew misses. Its remaining checks
-were run with ``--only`` (``top-eco-signoff-5b``): ECO_REST_RESULT.
+(power, ir, drc, routing, levels, goals, clocks, constrained, exceptions,
+sdc, macros) were started with ``--only`` (``top-eco-signoff-5b``) and had
+not finished when this record was written (DRC had covered about 130 of the
+453 windows that it draws); none of their verdicts is known, so those
+checks of the bin stand unjudged.
 
 9.8 Not Checked
 ---------------
