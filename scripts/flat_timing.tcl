@@ -237,11 +237,19 @@ proc flat_parasitics {inputs} {
   list [llength $unannotated] $partial $unloaded [lrange $unannotated 0 9]
 }
 
+# Port budgets count from the registers' mean clock arrival, which the
+# constraints take over the registers in the design that is read. Flat, that
+# mean takes in the engines' registers too, and it lies 15 to 18 ps after
+# the top's own, against which the top is signed off and handed over. Port
+# paths are therefore put in groups of their own, reported apart from the
+# register paths and not judged here: the top's sign-off judges them.
 proc flat_constraints {sdc} {
   global flat_engine flat_macro_early flat_macro_late
   set ::clock_tree_built 1
   read_sdc $sdc
   set_propagated_clock [all_clocks]
+  group_path -name input_ports -from [all_inputs -no_clocks]
+  group_path -name output_ports -to [all_outputs]
   foreach macro [kit_macro_liberty $flat_engine] {
     set cells [get_lib_cells */[file rootname [file tail $macro]]]
     set_timing_derate -early $flat_macro_early -cell_delay $cells
@@ -312,11 +320,31 @@ proc flat_clock_arrivals {} {
 
 set flat_rows     {}
 set flat_crossing {}
+set flat_port_paths {}
 set flat_failures {}
 set flat_facts    [dict create]
 
+# The path groups of register paths, judged, and of port paths. The timer
+# makes a group for each clock and for asynchronous checks as it searches.
+proc flat_groups {side corner} {
+  worst_slack -$side -scene $corner
+  set judged {}
+  set ports {}
+  foreach group [sta::path_group_names] {
+    if {$group in {input_ports output_ports}} {
+      lappend ports $group
+    } else {
+      lappend judged $group
+    }
+  }
+  if {[llength $ports] != 2 || ![llength $judged]} {
+    error "unexpected path groups: [sta::path_group_names]"
+  }
+  list $judged $ports
+}
+
 proc flat_run {} {
-  global flat_modes flat_corners flat_paths flat_rows flat_crossing flat_failures flat_facts
+  global flat_modes flat_corners flat_paths flat_rows flat_crossing flat_port_paths flat_failures flat_facts
 
   set inputs [flat_inputs]
   dict set flat_facts inputs $inputs
@@ -340,8 +368,21 @@ proc flat_run {} {
     set registers [flat_engine_registers]
     foreach {check side} {setup max hold min} {
       foreach corner [dict keys $flat_corners] {
-        set worst [worst_slack -$side -scene $corner]
-        set tns [total_negative_slack -$side -scene $corner]
+        lassign [flat_groups $side $corner] judged ports
+        set failing [flat_summary -path_group $judged -path_delay $side -scenes $corner -slack_max 0.0 \
+                       -group_path_count 1000000 -endpoint_path_count 1]
+        set tns 0.0
+        foreach path $failing {
+          set tns [expr {$tns + [lindex $path 0]}]
+        }
+        set worst [lindex [flat_summary -path_group $judged -path_delay $side -scenes $corner -group_path_count 1] 0 0]
+        if {$worst eq ""} {
+          error "$mode $corner $check: no register path found"
+        }
+        set port_paths [flat_summary -path_group $ports -path_delay $side -scenes $corner -group_path_count $flat_paths]
+        foreach path [lrange $port_paths 0 [expr {$flat_paths - 1}]] {
+          lappend flat_port_paths [concat [list $mode $corner $check] $path]
+        }
         set crossing [flat_summary -through $boundary -path_delay $side -scenes $corner -group_path_count $flat_paths]
         set inside [flat_summary -from $registers -to $registers -path_delay $side -scenes $corner -group_path_count 1]
         set item flat_timing/$check/$mode/$corner
@@ -360,7 +401,7 @@ proc flat_run {} {
           }
         }
         lappend flat_rows [list $mode $corner $check [flat_ps [expr {min(0.0, $worst)}]] [flat_ps $tns] [flat_ps $worst] \
-                             [flat_worst $crossing] [flat_worst $inside] $result]
+                             [flat_worst $crossing] [flat_worst $inside] [flat_worst $port_paths] $result]
         foreach path [lrange $crossing 0 [expr {$flat_paths - 1}]] {
           lappend flat_crossing [concat [list $mode $corner $check] $path]
         }
@@ -372,6 +413,12 @@ proc flat_run {} {
       -digits 1 > $paths_file
     report_checks -through $boundary -path_delay min -scenes ff -group_path_count $flat_paths -fields {slew cap fanout} \
       -digits 1 >> $paths_file
+    set register_groups [lindex [flat_groups max ss] 0]
+    set register_file [file join [flat_env FLAT_REPORT_DIR] register_paths_$mode.txt]
+    report_checks -path_group $register_groups -path_delay max -scenes ss -group_path_count $flat_paths -sort_by_slack \
+      -fields {slew cap fanout} -digits 1 > $register_file
+    report_checks -path_group [lindex [flat_groups min ff] 0] -path_delay min -scenes ff -group_path_count $flat_paths -sort_by_slack \
+      -fields {slew cap fanout} -digits 1 >> $register_file
 
     # The tree is the same in both modes, so its arrivals are taken once.
     if {$mode eq "func"} {
@@ -390,7 +437,7 @@ proc flat_run {} {
 # ---- result -----------------------------------------------------------------
 
 proc flat_write {message} {
-  global flat_rows flat_crossing flat_failures flat_facts flat_engines flat_corners flat_clock flat_plan_ps flat_top
+  global flat_rows flat_crossing flat_port_paths flat_failures flat_facts flat_engines flat_corners flat_clock flat_plan_ps flat_top
 
   set result [open [flat_env FLAT_RESULT] w]
   puts $result "design       $flat_top with [llength $flat_engines] engines as netlists ([join $flat_engines {, }])"
@@ -409,12 +456,13 @@ proc flat_write {message} {
 
   if {[llength $flat_rows]} {
     puts $result ""
-    puts $result "Slack is in ps. Crossing paths pass an engine's boundary, and inside paths run between registers of one"
-    puts $result "engine."
+    puts $result "Slack is in ps. Worst, WNS and TNS are those of the register paths, which are judged. Crossing paths"
+    puts $result "pass an engine's boundary, inside paths run between registers of one engine, and port paths start or"
+    puts $result "end at a port: they count from the mean clock arrival of both levels' registers and are not judged."
     puts $result ""
-    puts $result [format "%-6s %-6s %-5s %8s %10s %8s %9s %7s  %s" mode corner check wns tns worst crossing inside result]
+    puts $result [format "%-6s %-6s %-5s %8s %10s %8s %9s %7s %7s  %s" mode corner check wns tns worst crossing inside ports result]
     foreach row $flat_rows {
-      puts $result [format "%-6s %-6s %-5s %8s %10s %8s %9s %7s  %s" {*}$row]
+      puts $result [format "%-6s %-6s %-5s %8s %10s %8s %9s %7s %7s  %s" {*}$row]
     }
   }
 
@@ -424,6 +472,17 @@ proc flat_write {message} {
     puts $result ""
     puts $result [format "%-6s %-6s %-5s %8s  %-48s %s" mode corner check slack startpoint endpoint]
     foreach path $flat_crossing {
+      lassign $path mode corner check slack from to
+      puts $result [format "%-6s %-6s %-5s %8s  %-48s %s" $mode $corner $check [flat_ps $slack] $from $to]
+    }
+  }
+
+  if {[llength $flat_port_paths]} {
+    puts $result ""
+    puts $result "Worst port paths, $::flat_paths for each mode, corner and check (reported, not judged):"
+    puts $result ""
+    puts $result [format "%-6s %-6s %-5s %8s  %-48s %s" mode corner check slack startpoint endpoint]
+    foreach path $flat_port_paths {
       lassign $path mode corner check slack from to
       puts $result [format "%-6s %-6s %-5s %8s  %-48s %s" $mode $corner $check [flat_ps $slack] $from $to]
     }
