@@ -66,6 +66,9 @@ set setting(bpr_top.fill_trunk_slew)      280.0
 set setting(bpr_top.fill_trunk_spaced)    300.0
 set setting(bpr_top.fill_trunk_spacing)   0.096
 
+# Setup margin of the repair on the routed wires, in ps.
+set setting(bpr_top.route_setup_margin)   3.0
+
 # Clock trees and repair, in ps. Each ps of hold margin costs the candidate
 # ports about 2 ps of setup at SS, so the margin is kept small. The repairs
 # after the tree leave out the RVT buffers.

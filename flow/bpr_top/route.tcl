@@ -168,6 +168,9 @@ proc route_slow_trunks {limit {rule ""}} {
 # neighbours run at the least spacing on both sides for their whole length
 # (54 fF against a median of 26 fF); they keep their neighbours at the
 # spacing of the settings. The third pass repairs slew and capacitance alone.
+# Setup is repaired with a small margin in the first two passes: without it
+# the fifth top ended 0.2 ps short at sign-off on one endpoint, since each
+# later pass moves wires that the repair had timed.
 create_ndr -name fill_trunk -spacing [list M7 [flow_setting fill_trunk_spacing]]
 set block [ord::get_db_block]
 foreach pass {1 2 3} {
@@ -191,7 +194,7 @@ foreach pass {1 2 3} {
   global_route -start_incremental
   flow_step repair_design -slew_margin 5 -cap_margin 5
   if {$pass < 3} {
-    repair_timing -setup
+    repair_timing -setup -setup_margin [flow_setting route_setup_margin]
     repair_timing -hold -hold_margin [flow_setting hold_margin] -allow_setup_violations
   }
 
