@@ -156,9 +156,11 @@ workload = "test=workload +period_ns=0.714"
 start  = "build/bpr_top/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "placement"]
 except = ["hold15349", "hold15368", "hold15381", "hold15468", "hold15470",
-          "hold15482", "hold15506", "hold15512", "hold15513", "hold15520",
-          "u_cand.accepted_data[72]$_DFF_P_", "u_cand.accepted_data[83]$_DFF_P_", "u_cand.accepted_data[88]$_DFF_P_"]
-reason = "ten hold buffers and three candidate input registers on the candidate port paths were widened or swapped to a wider flavour by the round's repair, and the legalizer moved each less than 1 um (at most 0.65 um) to fit the wider cell; they stay on the same nets and clock"
+          "hold15482", "hold15484", "hold15506", "hold15512", "hold15513",
+          "hold15520", "hold22113", "hold22117", "hold22174",
+          "input11520", "input11551", "input11590",
+          "u_cand.accepted_data[72]$_DFF_P_", "u_cand.accepted_data[88]$_DFF_P_"]
+reason = "on the candidate port paths the round's repair resized or re-thresholded twelve hold buffers, three port buffers and two candidate input registers, and the legalizer moved each at most 2.0 um to fit the new cell; two hold buffers of unchanged size were moved 0.054 um aside for a wider neighbour; all stay on the same nets and clock"
 
 # ---- goals ------------------------------------------------------------------
 
