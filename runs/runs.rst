@@ -58,6 +58,12 @@ extracted parasitics. Area is the standard-cell area without macros.
    engine-eco-signoff5  bpr_engine  signoff  +11.7        0       +6.2   0         0      9,886     top_closure.rst
    top-eco-signoff-5    bpr_top     signoff  0.0          0       --     --        --     --        top_closure.rst
    top-eco-signoff-5b   bpr_top     signoff  --           --      --     --        --     --        top_closure.rst
+   top-route-6          bpr_top     route    -4.1         -6      +7.0   0         106    6,198     top_closure.rst
+   top-route-6a         bpr_top     route    -2.2         -2      +7.0   0         74     6,198     top_closure.rst
+   top-route-6c         bpr_top     route    0.0 (+3.5)   0       +7.0   0         22     --        top_closure.rst
+   top-route-6d         bpr_top     route    0.0 (+3.5)   0       +7.0   0         4      --        top_closure.rst
+   top-route-7          bpr_top     route    0.0 (+3.7)   0       +7.0   0         0      6,199     top_closure.rst
+   top-eco-7            bpr_top     eco      0.0 (+4.9)   0       +6.8   --        0      6,201     top_closure.rst
    ===================  ==========  =======  ===========  ======  =====  ========  =====  ========  ===================
 
 A WNS of 0.0 means that no endpoint fails; the worst slack follows in
@@ -96,3 +102,12 @@ whole run again; ``top-eco-signoff-5`` is the top bin's whole run, ended by
 the machine's memory limit after its mutants check (slack passed at 714 ps,
 no hold figure kept), and ``top-eco-signoff-5b`` its remaining checks, which had not finished
 when the table was written (``runs/top_closure.rst`` section 9.7).
+
+The rows from ``top-route-6`` on come from the seventh top layout
+(``runs/top_closure.rst`` section 10): ``top-route-6`` and ``top-route-6a``
+are the wide M7 rule on the slow nets and ``top-route-6c`` and
+``top-route-6d`` the spacing rule on every slow net (all four stopped with
+router markers),
+``top-route-7`` the flow of commit ``8dddf04`` (the layout that the
+current commit builds) and ``top-eco-7`` the top's timing ECO round at
+714 ps on it.

@@ -454,6 +454,155 @@ checks of the bin stand unjudged.
 The port paths at 714 ps were read by report-only timing of the base
 (``clk_period`` 714, the base's SPEF): the candidate inputs miss by up to
 6.2 ps and ``cand_ready`` by 5.4 ps there, which the bin's round closes;
-the issue's aim of no failing port path on the base at 714 ps is not met.
+the closure target of no failing port path on the base at 714 ps is not met.
 The worst flat-timing path (-18.0 ps) was not read. The spacing rule's own
 spacing on the eight spaced trunks was not checked.
+
+10 Seventh Layout: Setup Margin, and the Slew over the Engines
+===============================================================
+
+``top-route-7`` is the layout of commit ``8dddf04``: the flow of section 9
+with a 3 ps setup margin in the first two passes of repair on the routed
+wires. It was built at eight threads, and an experiment with the same
+script (``top-route-6b``) gave the same DEF byte for byte.
+
+10.1 Setup
+----------
+
+On ``top-route-5`` repair on the extracted wires had reached -0.9 ps in
+the route report and -0.2 ps at sign-off (one endpoint,
+``u_dispatch.record_bank`` to ``u_dispatch.desc_data[268]``): each pass
+reroutes the nets that it touched, and the third pass, which repairs slew
+alone, moved wires that the second had timed. With the margin the first
+extraction reads -80.1 ps as before, the second -11.3 ps and the last
++3.5 ps; the route report reads WNS +3.7 ps (TNS 0) and hold +7.0 ps, with
+no router marker, on the same extraction as sign-off's.
+
+10.2 Slew over the engines
+--------------------------
+
+The 13 pins over the limit on ``top-route-5`` were read one by one
+(driver, load, wire and the SPEF of each net). All 13 are loads of two-pin
+nets of about 200 um of M7 across one engine: from a repair buffer or fill
+repeater just north of an upper engine (y 442 to 449 um) to a load in the
+channel between the rows (y 237 to 245 um), or the reverse, or across a
+lower engine from the south band. The drivers' own slew is 18 to 45 ps
+(111 ps at one), so the wire makes the slew: 2.7 to 4.1 kohm and 50 to
+60 fF, of which about 50 fF is coupling to the neighbours. Of the ten
+such nets on ``top-route-7``, traced back through their buffers, four
+carry the upper engines' outputs into the collector (the engine's pins
+face north in all four instances, and the collector sits in the channel
+between the rows, so those nets run back south across their own engine),
+four join top logic that placement put on both sides of an upper engine
+(one of them leaves a collector register), one is a fill trunk and one the scan input ``scan_in[9]``
+from the south edge across a lower engine. The fill trunk that kept the
+spacing rule (``net1176``) still had 50 fF of coupling in the extraction,
+so that rule, as the router applies it, does not lower what sign-off
+extracts.
+
+Attempts after those of section 9.5, in order:
+
+6. A wide M7 rule, 0.16 um (the next width that both the technology's
+   width table and the layout rule M7.W.3, which bars even multiples of
+   the least width, allow) at the table's spacing for wide wires, on every
+   net over 290 ps in the second and third passes (18, then 16 nets;
+   ``top-route-6``): the wide nets fell to 112 to 244 ps, but their
+   neighbours were pushed onto slower routes (up to 398 ps), 106 router
+   markers stood where the nets drop through V6 at the engines' edges, and
+   setup ended at -4.1 ps. Stopped.
+7. The same rule on the nets over 320 ps, then over 315 ps (14, then 10
+   nets), at 0.096 um spacing (``top-route-6a``): 74 markers, neighbours
+   again up to 386 ps, setup -2.2 ps. Stopped.
+8. The flow of section 9 with the setup margin (``top-route-7``): 10 pins
+   over the limit in the flow's own timing on the sign-off extraction
+   (worst ``fill_lower1175/A``, 352 ps), one of them a fill trunk.
+9. The slow nets of ``top-route-7`` each run their whole 193 um beside a
+   neighbour at the least pitch on both sides (read from the DEF), while
+   M7 over an upper engine is only 27% used at its middle: the crossing
+   nets run in bundles. The spacing rule of the second pass was given to
+   every net over 300 ps, not only to fill trunks, in the second and third
+   passes (17, then 6 nets; ``top-route-6c``): 4 pins over the limit
+   (worst 345 ps), but 22 router markers stood at the same drop points at
+   the upper engines' edges. Stopped.
+10. As 9, with the rule taken off the nets of the markers left and those
+    nets routed again first (``top-route-6d``): 4 markers, 8 pins over the
+    limit, worst 410 ps. Stopped.
+
+The router writes a net whose rule it cannot keep as tapered wire (the
+DEF marks each such segment ``TAPER``): ``net1176`` kept the rule's name
+but was routed at the default spacing throughout, which is why its coupling
+stayed at 50 fF.
+
+The cause is the floorplan: a net that enters an engine's footprint on M7
+must leave it unbuffered, and the engines' pins all face north. What would
+remove it is a change that the ECO revision's frozen floorplan rules out
+and that this base did not make: the upper engines mirrored so that their
+pins face the channel between the rows, or the collector's registers for
+the upper engines' outputs placed north of them with a buffered route
+through the channel between the columns. The miss stays listed
+(``signoff/pending``), with ten attempts recorded here and in section 9.5.
+
+10.3 Flat timing
+----------------
+
+The -18.0 ps that flat timing read on ``top-route-5`` was read this time:
+it is the candidate inputs (``cand_data[15]`` to
+``u_cand.accepted_data[15]``). Port budgets count from the registers' mean
+clock arrival, and flat timing takes that mean over both levels' registers,
+17.9 ps after the top's own at SS, against which the top is signed off and
+handed over. Flat timing now judges the register paths and lists the port
+paths apart (``build/flat_timing.txt``). On ``top-route-7`` the register
+paths pass in both modes at SS and FF (worst setup +5.6 ps on a fill path
+into ``u_engine1``, hold +5.1 ps inside an engine at FF); the port paths,
+on the later mean, read -17.8 ps at SS, and pass at the top's sign-off.
+
+10.4 Ports at 714 ps
+--------------------
+
+Report-only timing of ``top-route-7`` at 714 ps (``clk_period`` 714, the
+base's SPEF) leaves the candidate inputs 5.7 ps short
+(``u_cand.accepted_data[44]``) and ``cand_ready`` 5.6 ps short; every other
+port path passes. The bin's round closes both; the base does not meet the
+target of no failing port path at 714 ps.
+
+10.5 Results
+------------
+
+The seventh whole run (``signoff run signoff/bpr_top.toml -j 8 --record``,
+``top-signoff-7``, the layout that commit ``a35b904`` builds, with the
+engine's runs ``engine-signoff-5`` and ``engine-eco-signoff5`` on the same
+engine GDS) read:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, equiv, design, bench, coverage, rtl,
+         gatesim (24 of 24), crossings (8 of 8), mutants, lvs, placement,
+         grid, drc, power (402.4 mW), parasitics, slack (42 of 42), corners,
+         macros, ir (1.14% VDD, 1.18% VSS), clocks, constrained,
+         exceptions, sdc, routing, levels, goals
+   OPEN  electrical   7 of 13: slew/func/SS 10 pins over; worst
+                      fill_lower1175/A 0.3519 ns (at most 0.32),
+                      load_slew12744/A 0.3502 ns; TT 7 pins, FF 6 pins, and
+                      the same in shift mode
+   figures: setup_slack_ns=0.005589 hold_slack_ns=0.006989
+            power_mw=402.41 cell_area_um2=5790.1
+   SIGNOFF OPEN bpr_top (not signed off): 28 passed; open: electrical
+
+.. table:: Main figures, fifth and seventh layouts
+
+   =====================  ==============  ==================  =====
+   Figure                 top-signoff-5   top-signoff-7       Limit
+   =====================  ==============  ==================  =====
+   setup slack, SS func   -0.2 ps         +5.6 ps             0
+   failing endpoints      1               0                   0
+   hold slack             +6.6 ps         +7.0 ps             0
+   slew misses, SS        13 pins         10 pins             0
+   static drop VDD / VSS  1.14 / 1.18%    1.14 / 1.18%        2%
+   DRC, LVS, routing      passed          passed              --
+   routed cells           39,907          39,925              --
+   =====================  ==============  ==================  =====
+
+The routed cells of ``top-route-7`` by kind (``make bpr_top-cells``):
+logic 16,335, registers 5,812, repair 8,130, hold 4,459, repeaters 4,002,
+port 713, clock 400, tie 74. The picture ``runs/bpr_top_route.png`` is
+this layout.
