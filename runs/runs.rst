@@ -63,7 +63,9 @@ extracted parasitics. Area is the standard-cell area without macros.
    top-route-6c         bpr_top     route    0.0 (+3.5)   0       +7.0   0         22     --        top_closure.rst
    top-route-6d         bpr_top     route    0.0 (+3.5)   0       +7.0   0         4      --        top_closure.rst
    top-route-7          bpr_top     route    0.0 (+3.7)   0       +7.0   0         0      6,199     top_closure.rst
-   top-eco-7            bpr_top     eco      0.0 (+4.9)   0       +6.8   --        0      6,201     top_closure.rst
+   top-signoff-7        bpr_top     signoff  +5.6         0       +7.0   0         0      5,790     top_closure.rst
+   top-eco-signoff-7    bpr_top     signoff  +7.0         0       +6.8   0         0      5,793     top_eco.rst
+   top-eco-7            bpr_top     eco      0.0 (+4.9)   0       +6.8   --        0      6,201     top_eco.rst
    ===================  ==========  =======  ===========  ======  =====  ========  =====  ========  ===================
 
 A WNS of 0.0 means that no endpoint fails; the worst slack follows in
