@@ -44,9 +44,9 @@ registers that take ``cand_valid`` and ``cand_data`` are reached 48 to 95 ps
 before the mean at SS, so that the candidate inputs, which arrive at 65% of
 the period with no minimum delay, meet hold at FF without hold buffers; the
 chip sees no difference at the pins, but the hold margin of those inputs
-rests on that offset. The two lower engines' clock pins are reached about
-65 ps later than the others, which gives the fill paths into them the time
-that their 200 um trunks across the upper engines take. The port gate flops
+rests on that offset. The four engines' clock pins are reached about 65 ps
+later than the others, which gives the fill paths into them the time that
+their 200 um trunks across the upper engines take. The port gate flops
 and the ``cand_ready`` register are aimed at the mean.
 
 3 Scan

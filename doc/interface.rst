@@ -50,9 +50,9 @@ from the mean clock arrival at the level's registers.
    apb_prdata         out   32     south   APB read data
    apb_pready         out   1      south   APB ready
    apb_pslverr        out   1      south   APB error
-   scan_en            in    1      south   scan shift enable
-   scan_in            in    37     south   scan chain inputs
-   scan_out           out   37     south   scan chain outputs
+   scan_en            in    1      west    scan shift enable
+   scan_in            in    37     west    scan chain inputs
+   scan_out           out   37     west    scan chain outputs
    =================  ====  =====  ======  =====================================
 
 The budgets below are percentages of the ``clk`` period, and APB is timed on

@@ -507,17 +507,24 @@ clock, reset and scan pins between them.
 
 The engines stand in a 2x2 array in the south-east, with plain channels of
 12 um between them and above a 40 um band along the south edge that holds the
-APB registers, the configuration and the crossings. The eight top macros stand
+APB registers, the configuration and the crossings. The lower engines are
+placed in R0 and the upper ones mirrored (MX), so that the pins of all four
+face the channel between the rows. No repeater can stand over an engine, and
+with every engine in R0 the upper engines' outputs ran back across their own
+engine to the collector on 200 um of unbuffered M7, over the slew limit. The eight top macros stand
 in a row along the north edge next to the fill pins, the even and odd macro of
 each pair facing each other (the west one turned MY) so that one channel holds
 their read, write and aligner logic. The fill logic sits in the band between
 the macro row and the engines. A column of about 71 um on the west holds the
 candidate input, the dispatcher, the collector and the result output. The
-broadcast fill reaches the lower engines on M7 over the upper ones.
+broadcast fill crosses the upper engines on M7 to a repeater in the channel
+between the rows, which drives the same pin of both engines in its column.
 
-Candidates, results, ``clk`` and ``rst_n`` are on the west edge on M4, the
-reference and source fills on the north edge on M5, and APB, ``pclk``,
-``presetn`` and scan on the south edge on M5.
+Candidates, results, ``clk`` and ``rst_n`` are on the west edge on M4 above
+the channel between the rows, and the scan ports on the same edge in the
+60 um below it, next to the engines' scan pins. The reference and source fills
+are on the north edge on M5, and APB, ``pclk`` and ``presetn`` on the south
+edge on M5.
 
 7.4 Power Grid
 --------------

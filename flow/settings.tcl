@@ -80,7 +80,11 @@ set setting(bpr_top.hold_margin)          2.0
 # clocked at SS, in ps (clock tree stage, candidate port registers).
 set setting(bpr_top.port_register_offset) 125.0
 
-# How much later the lower engines' clock pins are reached at SS, in ps
-# (clock tree stage, lower engines).
-set setting(bpr_top.lower_engine_delay)   60.0
+# How much later the engines' clock pins are reached at SS, in ps (clock
+# tree stage, engines).
+set setting(bpr_top.engine_clock_delay)   60.0
+
+# Length of the west edge below the channel between the engine rows that
+# holds the scan ports, in um.
+set setting(bpr_top.scan_pin_span)        60.0
 set setting(bpr_top.repair_barred_cells)  {BUF*_ASAP7_75t_R}

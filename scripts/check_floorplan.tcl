@@ -220,16 +220,19 @@ if {$level eq "bpr_engine"} {
   result macros/count [expr {[llength $engines] == 4 && [llength $windows] == 4 && [llength $regions] == 4}] \
     "[llength $engines] engines, [llength $windows] window and [llength $regions] region macros"
 
-  # Engines: a 2x2 array in the south-east, R0, with plain channels.
+  # Engines: a 2x2 array in the south-east, lower row R0, upper row MX, with
+  # plain channels.
   set faults {}
   set xs {}
   set ys {}
+  set lower_row [tcl::mathfunc::min {*}[lmap inst $engines { lindex [box $inst] 1 }]]
   foreach inst $engines {
     lassign [box $inst] x0 y0 x1 y1
     lappend xs [list $x0 $x1]
     lappend ys [list $y0 $y1]
-    if {[$inst getOrient] ne "R0"} {
-      lappend faults "[$inst getName] is turned [$inst getOrient]"
+    set orient [expr {$y0 == $lower_row ? "R0" : "MX"}]
+    if {[$inst getOrient] ne $orient} {
+      lappend faults "[$inst getName] is turned [$inst getOrient], not $orient"
     }
   }
   set columns [lsort -unique -real -index 0 $xs]
@@ -248,7 +251,7 @@ if {$level eq "bpr_engine"} {
     result channels [expr {$across > 0 && $across <= $target(channel) + 1e-6 && $up > 0 && $up <= $target(channel) + 1e-6}] \
       [format "%.2f um between columns, %.2f um between rows, at most %.0f" $across $up $target(channel)]
   }
-  result engines/placement [expr {$faults eq ""}] [expr {$faults eq "" ? "2x2 array in the south-east, R0" : [lindex $faults 0]}]
+  result engines/placement [expr {$faults eq ""}] [expr {$faults eq "" ? "2x2 array in the south-east, lower row R0, upper row MX" : [lindex $faults 0]}]
 
   # Macros: one row along the north edge, in pairs whose pins face each other.
   set faults {}
@@ -307,7 +310,7 @@ if {$level eq "bpr_engine"} {
   set sides {
     cand_* west  res_* west  clk west  rst_n west
     ref_* north  src_* north
-    apb_* south  pclk south  presetn south  scan_* south
+    apb_* south  pclk south  presetn south  scan_* west
   }
 }
 

@@ -259,14 +259,16 @@ foreach copy $early_copies {
 }
 detailed_placement
 estimate_parasitics -placement
-# ---- lower engines ------------------------------------------------------------
+# ---- engines ------------------------------------------------------------------
 
-# Each fill net reaches a lower engine's pin over a 200 um trunk across the
-# upper engine, where no repeater can stand, and sign-off's extraction prices
-# that stage at about 195 ps. With repair on the extracted wires the fill
-# paths into the lower engines still missed by up to 52 ps, while the lower
-# engines' outputs kept 68 ps or more. The lower engines' clock pins are
-# therefore reached later, through delay buffers of their own.
+# Each fill net reaches an engine's pin over a 200 um trunk across the upper
+# engine, where no repeater can stand, and sign-off's extraction prices that
+# stage at about 195 ps. With repair on the extracted wires the fill paths
+# into the lower engines still missed by up to 52 ps, while the lower
+# engines' outputs kept 68 ps or more. Since the upper engines are mirrored,
+# their fill pins lie in the channel between the rows as well, at the end of
+# the same trunks. Every engine's clock pin is therefore reached later,
+# through delay buffers of its own.
 proc cts_late_pin {instance delay} {
   set pin   [get_pins $instance/clk]
   set start [ct_arrival clk $pin ss]
@@ -288,9 +290,7 @@ proc cts_late_pin {instance delay} {
 }
 
 foreach engine [fp_macros bpr_engine *] {
-  if {[lindex [$engine getLocation] 1] == [tcl::mathfunc::min {*}[lmap other [fp_macros bpr_engine *] { lindex [$other getLocation] 1 }]]} {
-    cts_late_pin [$engine getName] [flow_setting lower_engine_delay]
-  }
+  cts_late_pin [$engine getName] [flow_setting engine_clock_delay]
 }
 detailed_placement
 estimate_parasitics -placement

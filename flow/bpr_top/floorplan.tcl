@@ -61,10 +61,17 @@ set west_column [expr {$array_x - $core_x}]
 puts [format "floorplan: engine channels %.2f um across, %.2f um up; west column %.2f um" \
   [expr {$column_step - $engine_width}] [expr {$row_step - $engine_height}] $west_column]
 
+# All of the engine's pins lie on its north edge. The upper engines are
+# mirrored (MX), so that every engine's pins face the channel between the
+# rows: the upper engines' outputs reach the collector there without crossing
+# their own engine, and one repeater in that channel feeds a fill pin of both
+# engines of a column. With all four in R0, the seventh top layout left ten
+# pins over the slew limit, each the load of a two-pin net of about 200 um of
+# M7 across an engine, where no repeater can stand.
 foreach inst $engines position {0 1 2 3} {
   set x [expr {$array_x + ($position % 2) * $column_step}]
   set y [expr {$array_y + ($position / 2) * $row_step}]
-  fp_place $inst $x $y R0
+  fp_place $inst $x $y [expr {$position < 2 ? "R0" : "MX"}]
 }
 set array_top [lindex [fp_box [lindex $engines 3]] 3]
 
@@ -144,16 +151,23 @@ source flow/bpr_top/pdn.tcl
 
 # Candidates, results, clk and rst_n on the west edge (M4), reference fill
 # over the window macros and source fill over the region macros on the north
-# edge (M5), and APB, pclk, presetn and scan on the south edge (M5).
+# edge (M5), and APB, pclk and presetn on the south edge (M5). The scan ports
+# are on the west edge beside the lower engines, up to the channel between
+# the rows, where the engines' scan pins lie: from the south edge the wire to
+# an engine's scan pin crossed a lower engine unbuffered.
 set windows_x     [lindex [fp_box [lindex $windows 0]] 0]
 set windows_right [lindex [fp_box [lindex $windows end]] 2]
 set regions_x     [lindex [fp_box [lindex $regions 0]] 0]
 set regions_right [lindex [fp_box [lindex $regions end]] 2]
 
-set_io_pin_constraint -pin_names [get_ports {cand_* res_* clk rst_n}]     -region left:*
-set_io_pin_constraint -pin_names [get_ports ref_*]                        -region top:$windows_x-$windows_right
-set_io_pin_constraint -pin_names [get_ports src_*]                        -region top:$regions_x-$regions_right
-set_io_pin_constraint -pin_names [get_ports {apb_* pclk presetn scan_*}] -region bottom:*
+set channel_y [lindex [fp_box [lindex $engines 0]] 3]
+set scan_y    [expr {$channel_y - [flow_setting scan_pin_span]}]
+set die_top   [flow_um [[[ord::get_db_block] getDieArea] yMax]]
+set_io_pin_constraint -pin_names [get_ports {cand_* res_* clk rst_n}] -region left:$channel_y-$die_top
+set_io_pin_constraint -pin_names [get_ports scan_*]                   -region left:$scan_y-$channel_y
+set_io_pin_constraint -pin_names [get_ports ref_*]                    -region top:$windows_x-$windows_right
+set_io_pin_constraint -pin_names [get_ports src_*]                    -region top:$regions_x-$regions_right
+set_io_pin_constraint -pin_names [get_ports {apb_* pclk presetn}]     -region bottom:*
 place_pins -ver_layers M5 -hor_layers M4 -corner_avoidance 4
 
 # ---- save -------------------------------------------------------------------

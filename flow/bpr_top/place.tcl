@@ -21,13 +21,13 @@ flow_routing_layers
 
 # Each fill net reaches the same pin of all four engines. Routed as one tree,
 # these wires ran down the channel between the columns and along the one
-# between the rows, and global routing overflowed there. Each engine has its
-# own repeater instead. The upper engine's stands in the fill band straight
-# above its pin. The lower engine's stands in the upper half of the channel
-# between the rows, fed by a trunk repeater in the band straight above it,
-# and its own net makes the step back to the pin. The first 3 um of the band
-# and the lower half of the channel stay free for the clock and hold buffers
-# of the engines' pins.
+# between the rows, and global routing overflowed there. Each column has its
+# own repeater instead, in the middle of the channel between the rows, where
+# the pin of the lower engine and that of the mirrored upper engine face
+# each other at the same x. It is fed by a trunk repeater in the band
+# straight above it, and its own net makes the step to the two pins. The
+# first 3 um of the band and the channel's rows next to the engines stay free
+# for the clock and hold buffers of the engines' pins.
 #
 # One repeater per column, dropping its wire straight onto pins that lie
 # 0.096 um apart (up to 250 in 24 um), left global routing too few M7 tracks
@@ -39,7 +39,7 @@ set keepout   [flow_setting keepout]
 set engines   [fp_macros bpr_engine *]
 set west_x    [tcl::mathfunc::min {*}[lmap inst $engines { lindex [$inst getLocation] 0 }]]
 set lower_y   [tcl::mathfunc::min {*}[lmap inst $engines { lindex [$inst getLocation] 1 }]]
-set upper_y   [tcl::mathfunc::max {*}[lmap inst $engines { lindex [$inst getLocation] 1 }]]
+set upper_y   [tcl::mathfunc::max {*}[lmap inst $engines { [$inst getBBox] yMin }]]
 set array_top [tcl::mathfunc::max {*}[lmap inst $engines { lindex [fp_box $inst] 3 }]]
 
 # Rows whose origin lies from bottom up to top, in dbu, lowest first.
@@ -273,12 +273,14 @@ dict for {column pairs} $columns {
     }
   }
   set channel_rows {}
-  foreach entry [lreverse [rows_between [expr {($lower_top + $upper_y) / 2}] $upper_y]] {
+  set middle [expr {($lower_top + $upper_y) / 2}]
+  foreach entry [rows_between $lower_top $upper_y] {
     set box [[lindex $entry 1] getBBox]
     if {[$box xMax] > [[$engine getBBox] xMin] && [$box xMin] < [[$engine getBBox] xMax]} {
-      lappend channel_rows $entry
+      lappend channel_rows [list {*}$entry [expr {abs([lindex $entry 0] + [[[lindex $entry 1] getSite] getHeight] / 2 - $middle)}]]
     }
   }
+  set channel_rows [lmap entry [lsort -integer -index 2 $channel_rows] { lrange $entry 0 1 }]
   set spans  [strap_spans [list $west $engine_y0 $east $engine_y1] $trunk_layer $strap_margin]
   set low    [free_position $west $spans]
   set high   [free_position $east $spans]
@@ -293,17 +295,15 @@ dict for {column pairs} $columns {
     set lower [dict get $pair lower]
     set trunk [expr {round($trunk * $dbu)}]
 
-    set upper_repeater   [place_repeater [list $upper] $stub_cell fill_upper \
-      [place_slot $band_rows [expr {[pin_center $upper] - $stub_offset}] $stub_width]]
-    set channel_repeater [place_repeater [list $lower] $stub_cell fill_lower \
+    set channel_repeater [place_repeater [list $upper $lower] $stub_cell fill_channel \
       [place_slot $channel_rows [expr {$trunk - $stub_offset}] $stub_width]]
     set trunk_repeater   [place_repeater [list [$channel_repeater getName]/A] $trunk_cell fill_trunk \
       [place_slot $band_rows [expr {$trunk - $trunk_offset}] $trunk_width]]
 
-    foreach repeater [list $upper_repeater $channel_repeater $trunk_repeater] {
+    foreach repeater [list $channel_repeater $trunk_repeater] {
       lappend repeaters [$repeater getName]
     }
-    lappend stub_nets  [[[$upper_repeater findITerm Y] getNet] getName] [[[$channel_repeater findITerm Y] getNet] getName]
+    lappend stub_nets  [[[$channel_repeater findITerm Y] getNet] getName]
     lappend trunk_nets [[[$trunk_repeater findITerm Y] getNet] getName]
   }
 }
