@@ -33,11 +33,12 @@ set view_corner [expr {[info exists ::env(ECO_VIEW_CORNER)] ? $::env(ECO_VIEW_CO
 
 # ---- design -----------------------------------------------------------------
 
-# A round leaves scan_en free, as the base's repairs did, so that hold repair
-# also covers the shift paths. A view leaves out the port drivers, which the
+# A round leaves scan_en free and times the scan inputs' hold, as the base's
+# last repair did, so that hold repair also covers the shift paths. A view leaves out the port drivers, which the
 # model would count into every arc.
 if {$view_corner eq ""} {
   set flow_scan_en_free 1
+  set flow_scan_in_hold 1
 } else {
   set port_drivers 0
 }

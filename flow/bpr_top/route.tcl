@@ -9,12 +9,23 @@ source flow/clock_tree.tcl
 # ---- design -----------------------------------------------------------------
 
 set flow_scan_en_free 1
+set flow_scan_in_hold 1
 set ::clock_tree_built 1
 
 flow_read_stage cts
 flow_constraints
 flow_dont_use
 flow_routing_layers
+
+# The scan ports stand on the west edge, and a chain's first flop can sit a
+# port buffer away from its pin: one missed hold in shift mode by 50 ps. The
+# scan inputs' hold is repaired in the last pass on the routed wires, which
+# touches those nets alone. Until then their least input delay is held at a
+# whole period, so that the earlier repairs do not see them.
+proc route_scan_in_hold {delay} {
+  set_input_delay {*}$::clk_outside -min $delay [get_ports [scan_bits scan_in 0 35]]
+}
+route_scan_in_hold $::clk_period
 
 # ---- global route -----------------------------------------------------------
 
@@ -195,6 +206,9 @@ foreach pass {1 2 3} {
   flow_step repair_design -slew_margin 5 -cap_margin 5
   if {$pass < 3} {
     repair_timing -setup -setup_margin [flow_setting route_setup_margin]
+    repair_timing -hold -hold_margin [flow_setting hold_margin] -allow_setup_violations
+  } else {
+    route_scan_in_hold 0.0
     repair_timing -hold -hold_margin [flow_setting hold_margin] -allow_setup_violations
   }
 
