@@ -155,12 +155,10 @@ workload = "test=workload +period_ns=0.714"
 [frozen]
 start  = "build/bpr_top/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "placement"]
-except = ["hold15349", "hold15368", "hold15381", "hold15468", "hold15470",
-          "hold15482", "hold15484", "hold15506", "hold15512", "hold15513",
-          "hold15520", "hold22113", "hold22117", "hold22174",
-          "input11520", "input11551", "input11590",
-          "u_cand.accepted_data[72]$_DFF_P_", "u_cand.accepted_data[88]$_DFF_P_"]
-reason = "on the candidate port paths the round's repair resized or re-thresholded twelve hold buffers, three port buffers and two candidate input registers, and the legalizer moved each at most 2.0 um to fit the new cell; two hold buffers of unchanged size were moved 0.054 um aside for a wider neighbour; all stay on the same nets and clock"
+except = ["hold11736", "hold11739", "hold11764", "hold11772", "hold11797", "hold14919",
+          "input7909", "input7935", "input7936", "rebuffer3274", "rebuffer6841",
+          "u_cand.accepted_data[40]$_DFF_P_"]
+reason = "on the candidate port paths the round's repair resized or re-thresholded four hold buffers, three port buffers, two repair buffers and one candidate input register, and the legalizer moved each at most 1.4 um across and 1.1 um up to fit the new cell; two hold buffers of unchanged size were moved 0.2 and 0.8 um aside for a wider neighbour; all stay on the same nets and clock"
 
 # ---- goals ------------------------------------------------------------------
 
