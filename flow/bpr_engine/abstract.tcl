@@ -36,7 +36,24 @@ if {$corner ne "ss" || $clock ne "propagated"} {
 
 # ---- abstract ---------------------------------------------------------------
 
+# The top places the upper engines mirrored (MX), which the abstract allows
+# only with a symmetry statement. The engine's layout holds no pattern that
+# a mirror breaks, and sign-off's DRC and LVS of the top judge the mirrored
+# copies.
+proc abstract_add_symmetry {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regsub {(\n  CLASS BLOCK ;\n)} $text "\\1  SYMMETRY X Y ;\n" text]} {
+    error "abstract: no CLASS BLOCK line in $path"
+  }
+  set file [open $path w]
+  puts -nonewline $file $text
+  close $file
+}
+
 write_abstract_lef -bloat_occupied_layers $flow_build/bpr_engine.lef
+abstract_add_symmetry $flow_build/bpr_engine.lef
 
 # ---- feed points ------------------------------------------------------------
 

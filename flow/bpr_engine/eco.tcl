@@ -28,6 +28,22 @@ set hold_margin  0.0
 set start       $::env(ECO_START)
 set view_corner [expr {[info exists ::env(ECO_VIEW_CORNER)] ? $::env(ECO_VIEW_CORNER) : ""}]
 
+# The top places the upper engines mirrored (MX), which the abstract allows
+# only with a symmetry statement. The engine's layout holds no pattern that
+# a mirror breaks, and sign-off's DRC and LVS of the top judge the mirrored
+# copies.
+proc abstract_add_symmetry {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regsub {(\n  CLASS BLOCK ;\n)} $text "\\1  SYMMETRY X Y ;\n" text]} {
+    error "abstract: no CLASS BLOCK line in $path"
+  }
+  set file [open $path w]
+  puts -nonewline $file $text
+  close $file
+}
+
 # ---- design -----------------------------------------------------------------
 
 # A round leaves scan_en free, as the base's repairs did, so that hold repair
@@ -60,6 +76,7 @@ if {$view_corner ne ""} {
   write_timing_model -corner $view_corner -library_name $name $flow_build/$name.lib
   if {$view_corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $flow_build/bpr_engine.lef
+    abstract_add_symmetry $flow_build/bpr_engine.lef
   }
   exit
 }
