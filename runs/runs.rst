@@ -66,6 +66,15 @@ extracted parasitics. Area is the standard-cell area without macros.
    top-signoff-7        bpr_top     signoff  +5.6         0       +7.0   0         0      5,790     top_closure.rst
    top-eco-signoff-7    bpr_top     signoff  +7.0         0       +6.8   0         0      5,793     top_eco.rst
    top-eco-7            bpr_top     eco      0.0 (+4.9)   0       +6.8   --        0      6,201     top_eco.rst
+   top-route-8          bpr_top     route    0.0 (+3.7)   0       +3.3   0         0      5,587     top_closure.rst
+   top-signoff-8        bpr_top     signoff  +4.9         0       -50.1  0         0      5,179     top_closure.rst
+   top-eco-quick-8      bpr_top     signoff  +3.4         0       -50.0  --        --     --        top_closure.rst
+   top-route-8a         bpr_top     route    --           --      --     0         644    --        top_closure.rst
+   top-route-8b         bpr_top     route    0.0 (+3.7)   0       +3.3   0         0      5,587     top_closure.rst
+   top-route-8c         bpr_top     route    -2.1         -4      +3.5   0         0      5,545     top_closure.rst
+   top-route-8d         bpr_top     route    -11.9        -24     +3.7   0         2      5,545     top_closure.rst
+   top-route-9          bpr_top     route    0.0 (+3.7)   0       +3.3   0         0      5,588     top_closure.rst
+   top-eco-9            bpr_top     eco      0.0 (+3.5)   0       +0.2   --        0      5,588     top_eco.rst
    ===================  ==========  =======  ===========  ======  =====  ========  =====  ========  ===================
 
 A WNS of 0.0 means that no endpoint fails; the worst slack follows in
@@ -110,6 +119,20 @@ The rows from ``top-route-6`` on come from the seventh top layout
 are the wide M7 rule on the slow nets and ``top-route-6c`` and
 ``top-route-6d`` the spacing rule on every slow net (all four stopped with
 router markers),
-``top-route-7`` the flow of commit ``8dddf04`` (the layout that the
-current commit builds) and ``top-eco-7`` the top's timing ECO round at
+``top-route-7`` the flow of commit ``8dddf04`` and ``top-eco-7`` the top's timing ECO round at
 714 ps on it.
+
+The rows from ``top-route-8`` on come from the mirrored engines
+(``runs/top_closure.rst`` section 11): ``top-route-8`` is the flow of
+commit ``99e1576``, ``top-signoff-8`` the whole run on it (hold is the
+shift-mode miss at ``scan_in[32]``) and ``top-eco-quick-8`` the bin's
+frozen, slack and electrical checks on its ECO round (``--only``).
+``top-route-8a`` (the spacing rule on every trunk, stopped in detailed
+routing), ``top-route-8b`` (a fourth pass with the rule), ``top-route-8c``
+(scan input hold seen by every repair) and ``top-route-8d`` (neighbouring
+trunks routed again after a slow one) are experiments that were not taken.
+``top-route-9`` is the flow of commit ``12c6314`` (the layout that the
+current commit builds) and ``top-eco-9`` the top's timing ECO round at
+714 ps on it. From ``top-route-8`` on, route and ECO areas are the flow
+report's cell area with taps, and sign-off areas the sign-off command's
+cell area.

@@ -606,3 +606,98 @@ The routed cells of ``top-route-7`` by kind (``make bpr_top-cells``):
 logic 16,335, registers 5,812, repair 8,130, hold 4,459, repeaters 4,002,
 port 713, clock 400, tie 74. The picture ``runs/bpr_top_route.png`` is
 this layout.
+
+11 Ninth Layout: Engines Mirrored
+=================================
+
+``top-route-9`` is the layout of commit ``12c6314``. It differs from
+``top-route-7`` in the floorplan, which removes the cause of section 10.2,
+and in the scan ports, which the floorplan change moved.
+
+11.1 Floorplan
+--------------
+
+The upper engines are placed MX, so that the pins of all four engines face
+the channel between the rows. The upper engines' outputs now reach the
+collector in that channel without crossing their own engine, and each fill
+net has one repeater in the middle of the channel, which drives the same pin
+of both engines in its column (the pins lie 12 um apart at the same x). The
+fill band loses the upper engines' 1,334 stub repeaters. The fill trunks
+still cross the upper engines, so all four engines' clock pins are reached
+about 68 ps late through delay buffers, as the lower ones were before. The
+scan ports moved from the south edge to the west edge in the 60 um below
+the channel, next to the engines' scan pins: from the south edge, the
+wires to the lower engines' scan pins crossed an engine unbuffered
+(``scan_in[9]`` was among the ten slow pins of ``top-route-7``).
+
+``top-route-8`` (commit ``99e1576``) was the first layout of this
+floorplan. The route report read WNS +3.7 ps, hold +3.3 ps and no router
+marker, and the wires over the engines were the 1,334 trunks and eight
+other nets (1,342 M7 segments cross the upper engines at half height). The
+flow's timing on the sign-off extraction left two pins over the slew limit
+(``fill_channel873/A`` 343 ps and ``fill_channel883/A`` 342 ps at SS),
+against ten on ``top-route-7``.
+
+The whole sign-off run on it (``top-signoff-8``) passed lock, size,
+structure, equiv, design, coverage, bench, rtl, gatesim, mutants, lvs,
+placement, grid, crossings, drc, parasitics, corners, constrained, clocks,
+sdc, macros, power (401.1 mW), ir, routing, levels and goals, the mirrored
+engines in DRC and LVS among them, and took 66 minutes at eight cores. It
+failed slack on one shift-mode hold path:
+
+.. code-block:: text
+
+   fail hold/shift/SS: -0.050058 ns (at least 0), scan_in[32] to
+        u_config.snapshot_request$_SDFFE_PP0P_/SI; 1 of 16200 endpoints miss
+
+Chain 32's first flop sat one port buffer from its pin, and the flow's
+constraints took the scan inputs as false paths, so no repair saw it. The
+constraints file was edited while that run was still going, and its
+exceptions check read the edited file against the older timing (five
+exceptions without a reason and eight matching no path), so that verdict
+was not used; ``top-signoff-9`` judges the file as committed.
+
+11.2 Scan input hold
+--------------------
+
+The flow's constraints keep the scan inputs' hold where a step sets
+``flow_scan_in_hold``. A first version (``top-route-8c``) let the tree and
+every repair see them: the layout changed throughout and ended at
+-2.1 ps of setup (a fill path into ``u_engine3``) with four slow pins. The
+route stage now holds their least input delay at a whole period until its
+last pass on the routed wires, which repairs them with four hold buffers
+(-47.2 ps at the flow's FF before). The earlier passes repeat those of
+``top-route-8`` figure for figure.
+
+11.3 The last slew misses
+-------------------------
+
+The two slow pins of ``top-route-8`` and ``top-route-9`` are the loads of
+the trunks ``net874`` and ``net884`` at x = 329 um over ``u_engine3``:
+193 um of M7 each, 2.9 kohm, 50 fF of coupling, with other trunks at the
+least pitch (0.064 um) on both sides for the whole length. Eight trunk
+repeaters stand within 1.4 um there, left of an engine strap. In the second
+pass of repair on the routed wires the spacing rule went to four trunks
+over 300 ps; their rerouting left eight router markers on them and their
+neighbours, and the third pass mended those by packing ``net874`` and
+``net884`` at the least pitch, after the last check of the trunks. Attempts
+after those of section 10.2:
+
+11. The upper engines mirrored (``top-route-8``, above): ten pins over the
+    limit fell to two, worst 343 ps.
+12. The spacing rule on every trunk from the start (``top-route-8a``):
+    global routing passed with no overflow, but detailed routing held 500
+    to 650 markers from its fifth to its eighth iteration, nearly all
+    within 6 um of the core's east edge, where the east column's trunks
+    have no room to spread. Stopped.
+13. A fourth pass on the routed wires with the rule again
+    (``top-route-8b``): the third pass found no trunk over 300 ps, and
+    the fourth pass's routing of the markers left the same two pins at
+    346 and 342 ps.
+14. Under the rule, the trunks whose repeaters stand within 1 um of a slow
+    one routed again after it (``top-route-8d``, on the placement of
+    ``top-route-8c``): one pin over (342 ps), but setup -11.9 ps and two
+    router markers. Not taken.
+
+The miss stays listed (``signoff/pending``) at two pins on
+``top-route-9``.
