@@ -74,7 +74,9 @@ extracted parasitics. Area is the standard-cell area without macros.
    top-route-8c         bpr_top     route    -2.1         -4      +3.5   0         0      5,545     top_closure.rst
    top-route-8d         bpr_top     route    -11.9        -24     +3.7   0         2      5,545     top_closure.rst
    top-route-9          bpr_top     route    0.0 (+3.7)   0       +3.3   0         0      5,588     top_closure.rst
+   top-signoff-9        bpr_top     signoff  +4.9         0       +4.2   0         0      5,179     top_closure.rst
    top-eco-9            bpr_top     eco      0.0 (+3.5)   0       +0.2   --        0      5,588     top_eco.rst
+   top-eco-quick-9      bpr_top     signoff  +6.9         0       +1.4   --        --     --        top_eco.rst
    ===================  ==========  =======  ===========  ======  =====  ========  =====  ========  ===================
 
 A WNS of 0.0 means that no endpoint fails; the worst slack follows in
@@ -132,7 +134,8 @@ routing), ``top-route-8b`` (a fourth pass with the rule), ``top-route-8c``
 (scan input hold seen by every repair) and ``top-route-8d`` (neighbouring
 trunks routed again after a slow one) are experiments that were not taken.
 ``top-route-9`` is the flow of commit ``12c6314`` (the layout that the
-current commit builds) and ``top-eco-9`` the top's timing ECO round at
+current commit builds), ``top-signoff-9`` the whole run on it,
+``top-eco-quick-9`` the bin's frozen, slack and electrical checks (``--only``) and ``top-eco-9`` the top's timing ECO round at
 714 ps on it. From ``top-route-8`` on, route and ECO areas are the flow
 report's cell area with taps, and sign-off areas the sign-off command's
 cell area.

@@ -31,20 +31,20 @@ bpr_top,bench_samples_per_cycle,2
 bpr_top,bench_system_cycles_per_candidate,53.46
 bpr_top,bench_workload_end_ns,10184.7
 bpr_top,bench_workload_start_ns,63.6
-bpr_top,cell_area_um2,5790.13
+bpr_top,cell_area_um2,5179.2
 bpr_top,core_area_um2,218995
 bpr_top,die_area_um2,223140
 bpr_top,excepted_endpoints,1094
 bpr_top,exceptions,16
-bpr_top,hold_slack_ns,0.006989
+bpr_top,hold_slack_ns,0.004229
 bpr_top,max_delays_ns,0.741
 bpr_top,pair_cycles_over_plan,-4.71
 bpr_top,period_ns,0.741
-bpr_top,power_mw,402.413
-bpr_top,setup_slack_ns,0.005589
+bpr_top,power_mw,401.052
+bpr_top,setup_slack_ns,0.004856
 bpr_top,synth_cells,22102
 bpr_top,timed_endpoints,32764
-bpr_top,wire_length_um,988696
+bpr_top,wire_length_um,843897
 bpr_top_eco,bench_cycles,13685
 bpr_top_eco,bench_pair_cycles,179.29
 bpr_top_eco,bench_samples_per_cycle,2

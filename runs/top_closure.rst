@@ -701,3 +701,75 @@ after those of section 10.2:
 
 The miss stays listed (``signoff/pending``) at two pins on
 ``top-route-9``.
+
+11.4 Ports at 714 ps
+--------------------
+
+Report-only timing of ``top-route-9`` at 714 ps (``clk_period`` 714, the
+base's SPEF) leaves the candidate inputs 5.8 ps short
+(``u_cand.in_valid``) and ``res_valid`` 0.9 ps short; ``cand_ready`` now
+passes (+14.1 ps) and every other port path passes. The bin's round closes
+the candidate inputs; the base still misses the aim of no failing port path
+at 714 ps.
+
+11.5 Route audit
+----------------
+
+The route audit of ``top-route-9`` in CI failed on the mirrored engines:
+
+.. code-block:: text
+
+   audit: illegal macro: u_engine2 is turned MX
+   audit: illegal macro: u_engine3 is turned MX
+   bpr_top: illegal_macros                 2 FAIL
+
+The engine's abstract declared no symmetry, which in LEF allows R0 alone.
+Both the base's and the bin's abstract now carry ``SYMMETRY X Y``
+(commit ``b7bad30``); the engine's layout is unchanged, and sign-off's DRC
+and LVS of the top judge the mirrored copies.
+
+11.6 Results
+------------
+
+The ninth whole run (``signoff run signoff/bpr_top.toml -j 8 --record``,
+``top-signoff-9``, 72 minutes, on the layout of commit ``12c6314`` with the
+engine's runs ``engine-signoff-5`` and ``engine-eco-signoff5`` on the same
+engine GDS) read:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, equiv, bench, rtl, coverage,
+         gatesim, mutants, lvs, grid, power (401.1 mW), placement, drc,
+         parasitics, slack (42 of 42), corners, macros, constrained,
+         clocks, exceptions, sdc, ir (1.15% VDD, 1.19% VSS), crossings
+         (8 of 8), routing, levels, goals
+   OPEN  electrical   9 of 13: slew/func/SS 2 pins over; worst
+                      fill_channel873/A 0.3433 ns (at most 0.32),
+                      fill_channel883/A 0.341 ns; TT 2 pins, and the same
+                      in shift mode
+   figures: setup_slack_ns=0.004856 hold_slack_ns=0.004229
+            power_mw=401.05 cell_area_um2=5179.2
+   SIGNOFF OPEN bpr_top (not signed off): 28 passed; open: electrical
+
+That run read the engine abstract before commit ``b7bad30`` added its
+symmetry statement; the top's DEF and GDS that the current commit builds
+are the ones it judged (sha256 ``58afc3be...`` and ``342311b2...``).
+
+.. table:: Main figures, seventh and ninth layouts
+
+   =====================  ==============  ==================  =====
+   Figure                 top-signoff-7   top-signoff-9       Limit
+   =====================  ==============  ==================  =====
+   setup slack, SS func   +5.6 ps         +4.9 ps             0
+   hold slack             +7.0 ps         +4.2 ps             0
+   slew misses, SS        10 pins         2 pins              0
+   static drop VDD / VSS  1.14 / 1.18%    1.15 / 1.19%        2%
+   power                  402.4 mW        401.1 mW            --
+   DRC, LVS, routing      passed          passed              --
+   routed cells           39,925          34,105              --
+   =====================  ==============  ==================  =====
+
+The routed cells of ``top-route-9`` by kind (``make bpr_top-cells``):
+logic 17,689, registers 5,812, repair 5,031, hold 3,107, repeaters 1,334,
+port 708, clock 349, tie 75. The picture ``runs/bpr_top_route.png`` is
+this layout.

@@ -7,7 +7,60 @@
 Run Record: Top Timing ECO Rounds
 =================================
 
-1 Round 1 on top-route-7
+1 Round 1 on top-route-9
+========================
+
+The base is now ``top-route-9``, the layout with the upper engines
+mirrored (``runs/top_closure.rst`` section 11). The same script ran on it
+at three threads (``top-eco-9``), and it now times the scan inputs' hold as
+the base's last repair does.
+
+.. table:: Round 1 on top-route-9 (the flow's own timing at SS and FF, sign-off's extraction)
+
+   ===============  ==================  ================
+   Figure           Before (714 ps)     After
+   ===============  ==================  ================
+   setup WNS / TNS  -22.2 / -1705.2 ps  +3.5 / 0 ps
+   hold worst       +3.3 ps             +0.2 ps
+   router DRC       0                   0
+   cells            34,105              34,106
+   ===============  ==================  ================
+
+``scripts/eco_count.py`` compared the round's DEF with the start DEF: 1
+added, 38 resized, 240 re-thresholded and 12 moved cells, none removed,
+281 of 34,105 cells (0.82%) against the 4% limit, and no frozen cell
+changed. The 12 moved cells lie on the candidate port paths (four hold
+buffers, three port buffers, two repair buffers and one candidate input
+register resized or re-thresholded, two hold buffers of unchanged size
+moved 0.2 and 0.8 um aside); they are the ``except`` list of the bin's
+``[frozen]`` table. ``make bpr_top-eco-check`` proved the round's netlist
+equal to the RTL (EQUIVALENT, with ``scan_en`` at 0), shifted all 37 scan
+chains intact and counted 227 SLVT cells of 34,106 (0.7%, at most 35%).
+
+The bin's frozen, slack and electrical checks on the same round on
+``top-route-8`` (``top-eco-quick-8``, ``--only``) passed frozen and setup
+(+3.4 ps at 714 ps), and failed hold in shift mode by 50 ps at
+``scan_in[32]``, the base's miss, which ``top-route-9`` repairs.
+
+The bin's frozen, slack and electrical checks on this round
+(``signoff run signoff/bpr_top_eco.toml --only frozen,slack,electrical
+-j 8``, ``top-eco-quick-9``, after the engine abstract's symmetry line)
+read:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed (12 listed changes)
+   PASS  slack        42 of 42 items passed
+   OPEN  electrical   9 of 13: slew/func/SS 2 pins over; worst
+                      fill_channel873/A 0.3433 ns (at most 0.32)
+   figures: period_ns=0.714 setup_slack_ns=0.006876 hold_slack_ns=0.001369
+
+A whole sign-off run of this bin was not made: the session ended first.
+Its other checks (lock, design, bench, coverage, mutants, gatesim, equiv,
+crossings, DRC, LVS, power, drop, routing, levels, goals and the rest) are
+not judged on this layout.
+
+2 Round 1 on top-route-7
 ========================
 
 The 714 ps bin of the top starts from the routed database of the 741 ps
@@ -48,10 +101,10 @@ most 2.0 um by the legalizer; they are the ``except`` list of the bin's
 counted 348 SLVT cells of 39,941 (0.9%, at most 35%).
 
 The whole sign-off run of the bin is ``top-eco-signoff-7``
-(section 2).
+(section 3).
 
-2 Sign-off of the Bin
-=====================
+3 Sign-off of the Bin on top-route-7
+===================================
 
 ``signoff run signoff/bpr_top_eco.toml -j 8 --record``
 (``top-eco-signoff-7``, with the engine bin's run ``engine-eco-signoff5`` on
@@ -62,7 +115,7 @@ It ended in SIGNOFF OPEN on electrical alone: the base's slew misses over
 the engines, which a round held to resizing, re-thresholding and buffers
 on its own cells cannot buffer either (listed in ``signoff/pending``).
 
-3 Earlier Round
+4 Earlier Round
 ===============
 
 The same script on the fifth base layout (``top-eco-5``, on
