@@ -3,9 +3,9 @@
 .. Baldock-BPR design specification
 .. ----------------------------------------------------------------------------
 
-=====================================
+=======================================
 Baldock-BPR Weighted Bi-Prediction Unit
-=====================================
+=======================================
 
 1 Overview
 ==========

@@ -104,7 +104,7 @@ The whole sign-off run of the bin is ``top-eco-signoff-7``
 (section 3).
 
 3 Sign-off of the Bin on top-route-7
-===================================
+====================================
 
 ``signoff run signoff/bpr_top_eco.toml -j 8 --record``
 (``top-eco-signoff-7``, with the engine bin's run ``engine-eco-signoff5`` on
