@@ -217,13 +217,23 @@ proc cts_early_sinks {registers offset group reach prefix} {
       error "clock tree: no tree net within $reach um of $name"
     }
     [ct_iterm $buffer 0] connect $best
+    # A leaf net that this group emptied goes, with its buffer, and leaves
+    # the list of tree nets that later groups may be driven from.
+    set destroyed {}
     foreach old [lsort -unique $emptied] {
       if {[llength [$old getITerms]] == 1} {
         set leaf [[ct_iterm $old 1] getInst]
         odb::dbInst_destroy $leaf
         odb::dbNet_destroy $old
+        lappend destroyed $old
       }
     }
+    set nets [lmap entry $nets {
+      if {[lindex $entry 0] in $destroyed} {
+        continue
+      }
+      set entry
+    }]
     lappend buffers $buffer
     puts [format "clock tree: %d registers on %s, driven from %s (%.1f ps at SS, aimed at %.1f)" \
       [llength $members] $name [$best getName] $best_at $target]

@@ -52,6 +52,11 @@ if {[[ord::get_db] findLib [file rootname [file tail $slvt_lef]]] eq "NULL"} {
   read_lef -library $slvt_lef
 }
 flow_read_liberty $view_corner
+# The constraints choose the register pin that the port budgets count from
+# on the parasitics loaded, so they are read on the extracted wires, and the
+# wires again after them, since their port loads undo the annotation (as in
+# the base's route stage).
+read_spef $start.spef
 flow_constraints
 read_spef $start.spef
 
@@ -187,6 +192,8 @@ write_verilog $flow_build/$out.v
 set ::env(EXTRACT_DEF)  $flow_build/$out.def
 set ::env(EXTRACT_SPEF) $flow_build/$out.spef
 exec openroad -no_splash -no_init -exit flow/extract.tcl > $flow_build/${out}_extract.log 2>@1
+read_spef $flow_build/$out.spef
+flow_constraints
 read_spef $flow_build/$out.spef
 flow_report $round [concat [list period_ps $clk_period router_drc $violations] [ct_figures clk] [ct_figures pclk]]
 

@@ -290,6 +290,25 @@ dict for {column pairs} $columns {
   puts [format "place: %d %s trunks %.3f um apart on %.1f um of free %s" [llength $trunks] $column $pitch \
     [expr {$high - $low}] $trunk_layer]
 
+  # The tracks that stay free along the whole path, from the channel
+  # repeater's row to the trunk repeater's rows. The straps of the band and
+  # of the channel stand at other x than the engine's own: spread over the
+  # engine alone, the trunks under a band strap stepped round it at both
+  # ends, and the router packed seven of them at the least pitch between
+  # the straps' ends (two pins at 343 ps on the ninth top).
+  set path_spans [strap_spans [list $west [expr {[flow_um $middle] - 1.0}] $east [expr {$array_top + $keepout + 8.0}]] \
+    $trunk_layer $strap_margin]
+  set path_low   [free_position $west $path_spans]
+  set path_high  [free_position $east $path_spans]
+  set path_pitch [expr {min([flow_setting fill_trunk_pitch], ($path_high - $path_low) / ([llength $pairs] - 1))}]
+  set path_pins  [lmap pair $pairs { free_position [flow_um [pin_center [dict get $pair lower]]] $path_spans }]
+  dict set path_trunks $column [lmap position [spread_positions $path_pins $path_pitch $path_low $path_high] {
+    real_position $position $path_spans
+  }]
+  dict set path_rows $column $channel_rows
+  puts [format "place: %d %s trunk paths %.3f um apart on %.1f um of free %s" [llength $trunks] $column \
+    $path_pitch [expr {$path_high - $path_low}] $trunk_layer]
+
   foreach pair $pairs trunk $trunks {
     set upper [dict get $pair upper]
     set lower [dict get $pair lower]
@@ -303,6 +322,7 @@ dict for {column pairs} $columns {
     foreach repeater [list $channel_repeater $trunk_repeater] {
       lappend repeaters [$repeater getName]
     }
+    dict lappend path_pairs $column [list $channel_repeater $trunk_repeater]
     lappend stub_nets  [[[$channel_repeater findITerm Y] getNet] getName]
     lappend trunk_nets [[[$trunk_repeater findITerm Y] getNet] getName]
   }
@@ -336,6 +356,39 @@ flow_hook upper_layer_nets $engine_nets [flow_setting engine_net_layers]
 # stayed spread over the die.
 set density 0.60
 global_placement -timing_driven -routability_driven -density $density
+
+# ---- trunk paths ------------------------------------------------------------
+
+# The fill repeaters move to the tracks that are free along the trunks'
+# whole path once global placement is done. Placed there before it, they
+# changed the whole placement, and the clock tree built on it came out
+# about 68 ps longer, which left the candidate inputs 10 ps short.
+array unset taken
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && ![[$inst getMaster] isBlock] && [$inst getName] ni $repeaters} {
+    set box [$inst getBBox]
+    lappend taken([$box yMin]) [list [$box xMin] [$box xMax]]
+  }
+}
+set path_moved 0
+dict for {column pairs} $path_pairs {
+  foreach pair $pairs trunk [dict get $path_trunks $column] {
+    lassign $pair channel_repeater trunk_repeater
+    set trunk [expr {round($trunk * $dbu)}]
+    foreach repeater $pair rows [list [dict get $path_rows $column] $band_rows] \
+        offset [list $stub_offset $trunk_offset] width [list $stub_width $trunk_width] {
+      lassign [place_slot $rows [expr {$trunk - $offset}] $width] x y orient
+      if {[list $x $y] ne [$repeater getLocation]} {
+        incr path_moved
+      }
+      $repeater setPlacementStatus PLACED
+      $repeater setOrient $orient
+      $repeater setLocation $x $y
+      $repeater setPlacementStatus FIRM
+    }
+  }
+}
+puts "place: $path_moved fill repeaters moved to the trunk paths"
 
 # ---- gated outputs ----------------------------------------------------------
 

@@ -23,6 +23,7 @@ flow_routing_layers
 # touches those nets alone. Until then their least input delay is held at a
 # whole period, so that the earlier repairs do not see them.
 proc route_scan_in_hold {delay} {
+  set ::route_scan_in_min $delay
   set_input_delay {*}$::clk_outside -min $delay [get_ports [scan_bits scan_in 0 35]]
 }
 route_scan_in_hold $::clk_period
@@ -129,6 +130,17 @@ proc route_extract {stage} {
   set ::env(EXTRACT_DEF)  $flow_build/$stage.def
   set ::env(EXTRACT_SPEF) $flow_build/$stage.spef
   exec openroad -no_splash -no_init -exit flow/extract.tcl > $flow_build/${stage}_extract.log 2>@1
+  read_spef $flow_build/$stage.spef
+  # The port budgets count from a register clock pin at the registers' mean
+  # arrival, which the constraints choose on the parasitics loaded when they
+  # are read. Chosen once on the tree's estimates, that pin left the final
+  # report of one layout at +0.4 ps, where the sign-off order (wires first,
+  # then constraints) read -1.0 ps on the candidate inputs, and the repair
+  # had not seen them. So the constraints are read again on each
+  # extraction, and the wires after them, since their port loads undo the
+  # annotation.
+  flow_constraints
+  route_scan_in_hold $::route_scan_in_min
   read_spef $flow_build/$stage.spef
 }
 
