@@ -61,6 +61,20 @@ set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 puts "audit: $flow_level from $audit_db, $audit_mode mode from $audit_sdc"
 
+# Parasitics come from the SPEF that AUDIT_SPEF names or that lies beside the
+# database. They are read before the constraints, which choose the register
+# pin that the port budgets count from on the wires loaded then (read on no
+# wires, that pin left the tenth top's candidate inputs 11.6 ps short here
+# against a pass in the sign-off order), and again after them, since their
+# port loads undo the annotation. A layout without one is timed on
+# estimates from the placement.
+if {$audit_spef eq "" && [file exists [file rootname $audit_db].spef]} {
+  set audit_spef [file rootname $audit_db].spef
+}
+if {$audit_spef ne ""} {
+  read_spef $audit_spef
+}
+
 # ---- macros -----------------------------------------------------------------
 
 # Turns by 90 degrees would lay the macros' pins across their layers, so only
@@ -546,11 +560,6 @@ figure accepted_endpoints_$audit_mode      $accepted
 
 # ---- timing -----------------------------------------------------------------
 
-# Parasitics come from the SPEF that AUDIT_SPEF names or that lies beside the
-# database. A layout without one is timed on estimates from the placement.
-if {$audit_spef eq "" && [file exists [file rootname $audit_db].spef]} {
-  set audit_spef [file rootname $audit_db].spef
-}
 if {$audit_spef ne ""} {
   read_spef $audit_spef
   puts "audit: parasitics from $audit_spef"
