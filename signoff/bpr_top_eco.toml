@@ -150,15 +150,20 @@ workload = "test=workload +period_ns=0.714"
 # cells that keep their width while new cells are placed, so none of those
 # may move. The fillers that every round places again are not counted.
 #
-# Hold repair widened four cells on the candidate data inputs at the west
-# edge, and the legalizer had to move each of them to fit.
+# The round's repair resized or re-thresholded 23 cells on the candidate
+# data inputs at the west edge, and the legalizer moved each of them to fit
+# (round 1 on top-route-10).
 [frozen]
 start  = "build/bpr_top/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "placement"]
-except = ["hold11736", "hold11739", "hold11764", "hold11772", "hold11797", "hold14919",
-          "input7909", "input7935", "input7936", "rebuffer3274", "rebuffer6841",
-          "u_cand.accepted_data[40]$_DFF_P_"]
-reason = "on the candidate port paths the round's repair resized or re-thresholded four hold buffers, three port buffers, two repair buffers and one candidate input register, and the legalizer moved each at most 1.4 um across and 1.1 um up to fit the new cell; two hold buffers of unchanged size were moved 0.2 and 0.8 um aside for a wider neighbour; all stay on the same nets and clock"
+except = ["hold11897", "hold14868", "hold14897", "input7892", "input7894", "input7901",
+          "input7917", "input7921", "input7924", "input7925", "input7959", "rebuffer3272",
+          "rebuffer7708", "u_cand.accepted_data[18]$_DFF_P_", "u_cand.accepted_data[29]$_DFF_P_",
+          "u_cand.accepted_data[30]$_DFF_P_", "u_cand.accepted_data[32]$_DFF_P_",
+          "u_cand.accepted_data[57]$_DFF_P_", "u_cand.accepted_data[5]$_DFF_P_",
+          "u_cand.accepted_data[74]$_DFF_P_", "u_cand.accepted_data[81]$_DFF_P_",
+          "u_cand.accepted_data[85]$_DFF_P_", "u_cand.accepted_data[93]$_DFF_P_"]
+reason = "on the candidate port paths the round's repair resized or re-thresholded each of these cells (three hold buffers, eight port buffers, two repair buffers and ten candidate input registers), and the legalizer moved each at most 1.8 um across and 1.1 um up or down to fit the new cell; all stay on the same nets and clock"
 
 # ---- goals ------------------------------------------------------------------
 
