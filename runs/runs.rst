@@ -77,6 +77,13 @@ extracted parasitics. Area is the standard-cell area without macros.
    top-signoff-9        bpr_top     signoff  +4.9         0       +4.2   0         0      5,179     top_closure.rst
    top-eco-9            bpr_top     eco      0.0 (+3.5)   0       +0.2   --        0      5,588     top_eco.rst
    top-eco-quick-9      bpr_top     signoff  +6.9         0       +1.4   --        --     --        top_eco.rst
+   top-eco-signoff-9    bpr_top     signoff  +6.9         0       +1.4   --        0      5,180     top_eco.rst
+   top-route-9a         bpr_top     route    -9.2         -33     +2.0   0         0      5,694     top_closure.rst
+   top-route-9b         bpr_top     route    0.0 (+0.4)   0       +2.2   0         0      5,669     top_closure.rst
+   top-route-10         bpr_top     route    0.0 (+0.0)   0       +3.2   0         0      5,665     top_closure.rst
+   top-signoff-10       bpr_top     signoff  +0.07        0       +3.8   0         0      5,256     top_closure.rst
+   top-eco-10           bpr_top     eco      0.0 (+2.5)   0       +2.0   --        0      5,667     top_eco.rst
+   top-eco-signoff-10   bpr_top     signoff  +2.4         0       +2.6   --        0      5,258     top_eco.rst
    ===================  ==========  =======  ===========  ======  =====  ========  =====  ========  ===================
 
 A WNS of 0.0 means that no endpoint fails; the worst slack follows in
@@ -136,6 +143,17 @@ trunks routed again after a slow one) are experiments that were not taken.
 ``top-route-9`` is the flow of commit ``12c6314`` (the layout that the
 current commit builds), ``top-signoff-9`` the whole run on it,
 ``top-eco-quick-9`` the bin's frozen, slack and electrical checks (``--only``) and ``top-eco-9`` the top's timing ECO round at
-714 ps on it. From ``top-route-8`` on, route and ECO areas are the flow
-report's cell area with taps, and sign-off areas the sign-off command's
-cell area.
+714 ps on it, and ``top-eco-signoff-9`` the bin's whole run on that round.
+``top-route-9a`` (trunks spread from the start of placement) and
+``top-route-9b`` (trunk repeaters moved after global placement, with the
+constraints still read once) are experiments that were not taken
+(``runs/top_closure.rst`` section 12). ``top-route-10`` is the flow of
+commit ``5dcf766`` (the layout that the current commit builds); its route
+row is the flow's report, whose worst slack rounds to 0.0 ps, while the
+sign-off order of reading gives +0.17 ps there. ``top-signoff-10`` is
+the whole run on it (every check passed but electrical, which failed only
+on the stale pending row of the slew miss), ``top-eco-10`` the
+top's ECO round on it and ``top-eco-signoff-10`` the bin's whole run on
+that round (SIGNOFF PASS). From ``top-route-8`` on,
+route and ECO areas are the flow report's cell area with taps, and
+sign-off areas the sign-off command's cell area.

@@ -31,37 +31,37 @@ bpr_top,bench_samples_per_cycle,2
 bpr_top,bench_system_cycles_per_candidate,53.46
 bpr_top,bench_workload_end_ns,10184.7
 bpr_top,bench_workload_start_ns,63.6
-bpr_top,cell_area_um2,5179.2
+bpr_top,cell_area_um2,5256.44
 bpr_top,core_area_um2,218995
 bpr_top,die_area_um2,223140
 bpr_top,excepted_endpoints,1094
 bpr_top,exceptions,16
-bpr_top,hold_slack_ns,0.004229
+bpr_top,hold_slack_ns,0.003766
 bpr_top,max_delays_ns,0.741
 bpr_top,pair_cycles_over_plan,-4.71
 bpr_top,period_ns,0.741
-bpr_top,power_mw,401.052
-bpr_top,setup_slack_ns,0.004856
+bpr_top,power_mw,400.972
+bpr_top,setup_slack_ns,7.1e-05
 bpr_top,synth_cells,22102
 bpr_top,timed_endpoints,32764
-bpr_top,wire_length_um,843897
+bpr_top,wire_length_um,857728
 bpr_top_eco,bench_cycles,13685
 bpr_top_eco,bench_pair_cycles,179.29
 bpr_top_eco,bench_samples_per_cycle,2
 bpr_top_eco,bench_system_cycles_per_candidate,53.46
 bpr_top_eco,bench_workload_end_ns,10184.7
 bpr_top_eco,bench_workload_start_ns,63.6
-bpr_top_eco,cell_area_um2,5179.92
+bpr_top_eco,cell_area_um2,5258.29
 bpr_top_eco,core_area_um2,218995
 bpr_top_eco,die_area_um2,223140
 bpr_top_eco,excepted_endpoints,1094
 bpr_top_eco,exceptions,16
-bpr_top_eco,hold_slack_ns,0.001369
+bpr_top_eco,hold_slack_ns,0.002648
 bpr_top_eco,max_delays_ns,1.455
 bpr_top_eco,pair_cycles_over_plan,-4.71
 bpr_top_eco,period_ns,0.714
-bpr_top_eco,power_mw,412.609
-bpr_top_eco,setup_slack_ns,0.006876
+bpr_top_eco,power_mw,412.53
+bpr_top_eco,setup_slack_ns,0.002449
 bpr_top_eco,synth_cells,22102
 bpr_top_eco,timed_endpoints,32764
-bpr_top_eco,wire_length_um,843908
+bpr_top_eco,wire_length_um,857745

@@ -771,5 +771,152 @@ are the ones it judged (sha256 ``58afc3be...`` and ``342311b2...``).
 
 The routed cells of ``top-route-9`` by kind (``make bpr_top-cells``):
 logic 17,689, registers 5,812, repair 5,031, hold 3,107, repeaters 1,334,
-port 708, clock 349, tie 75. The picture ``runs/bpr_top_route.png`` is
-this layout.
+port 708, clock 349, tie 75. The picture ``runs/bpr_top_route.png``
+showed this layout until the tenth (section 12).
+
+Flat timing on ``top-route-9`` (``make flat-timing``) passed on the
+register paths in both modes at SS and FF (worst setup +4.7 ps on a fill
+path into ``u_engine3``, hold +5.1 ps inside an engine at FF).
+
+12 Tenth Layout: Trunk Paths and the Port Reference
+===================================================
+
+``top-route-10`` is the layout of commit ``5dcf766``. It keeps the
+floorplan of ``top-route-9`` and changes three things in the flow.
+
+12.1 Why the last two trunks were slow
+--------------------------------------
+
+The M7 straps over an engine come from the engine's outline; those of the
+fill band and of the channel between the rows stand at other x (in the
+east column at x = 328.86 and 329.72 um, where the engine's straps stand
+at 320.46 and 330.40 um). The trunks were spread over the free tracks over
+the engine alone, so the trunks whose repeaters stand under a band strap
+had to step round it on M6 at both ends. The router then ran seven of them
+(``net870`` to ``net882``, ``net874`` and ``net884`` among them) on
+adjacent tracks between the straps' ends, at the least pitch for their
+whole 193 um, while two free tracks lay between most other trunks (read
+from the DEF of ``top-route-9``).
+
+The trunks are now spread over the tracks that are free along their whole
+path, from the channel repeater's row to the trunk repeaters' rows: 114.2
+um of free M7 in the east column (0.171 um apart) and 149.0 um in the west
+(0.224 um), against 132.6 and 169.8 um over the engine alone.
+
+15. The trunk positions from the whole path, from the start of placement
+    (``top-route-9a``): no trunk over 280 ps after the first route and the
+    worst pin at 254.7 ps in the flow's timing on the sign-off extraction,
+    but the whole placement changed with the repeaters, and the clock tree
+    built on it came out 68 ps longer at SS (645 against 577 ps). The
+    candidate inputs then missed setup by 10.3 ps (``cand_data[17]``).
+    Not taken. A candidate register offset of 110 ps instead of 125 ps on
+    the same placement changed no early leaf (the nearest tree nets were
+    the same) and gave the same layout.
+16. The same positions taken by the repeaters after global placement
+    (``top-route-9b``): 2,647 of the 2,668 repeaters moved, the tree came
+    out near that of ``top-route-9``, and the worst slew pin read 255.0 ps.
+    The flow's final report read +0.4 ps of setup, but the candidate inputs
+    missed by 1.0 ps in the order of reading that sign-off uses (section
+    12.2).
+
+12.2 The register pin that the port budgets count from
+------------------------------------------------------
+
+The constraints take each port's budget from the registers' mean clock
+arrival, as a register clock pin that they choose on the parasitics loaded
+when they are read. The route stage read them once, on the tree's
+estimates, before any wire was extracted, and kept that pin through its
+three passes on the routed wires. On the wires of ``top-route-9b``, the
+registers' mean arrival at SS is 557.6 ps; read before the wires, the
+constraints chose a pin at 563.7 ps (SS alone) or 550.7 ps (SS and FF);
+read after them, at 557.6 ps or 558.4 ps. On ``top-route-9`` the same
+timing with the wires read first gave 4.79 ps on the worst endpoint, where
+sign-off reported 4.86 ps.
+
+The route stage now reads the constraints again after each extraction, and
+the wires once more after them (the constraints' port loads undo the
+annotation); the ECO round does the same on its start database and before
+its final report. With that change alone, the route stage on the placement
+and tree of ``top-route-9b`` repaired the candidate inputs to +0.17 ps in
+that order of reading, and that is ``top-route-10``.
+
+The route audit (``make bpr_top-audit``) read the constraints before any
+wire. On ``top-route-10`` it failed setup by 11.6 ps and shift-mode hold
+by 14.4 ps that way; with the wires read before the constraints and again
+after them (commit ``1305c25``) both pass, and the engine's audit still
+passes.
+
+12.3 Clock tree step
+--------------------
+
+On the placement of ``top-route-9a`` the tree step stopped: an early leaf
+for the candidate registers was to be driven from a tree net that an
+earlier group had emptied and removed (the list of tree nets still held
+it). Removed nets now leave the list. A removed net could not have been
+picked without stopping the step, so the change leaves the picks of a run
+that did not stop as they were.
+
+12.4 Own checks and flat timing
+-------------------------------
+
+On ``top-route-10`` the floorplan check (placed and routed, 18 of 18), the
+placed-timing limit, the route audit, the equivalence of the routed
+netlist (EQUIVALENT, ``scan_en`` at 0), the scan shift (37 of 37 chains),
+the reset check (6 of 6 control outputs known) and the SLVT count (0.0%)
+passed. Flat timing passed on the register paths in both modes at SS and
+FF: worst setup +4.3 ps, hold +5.1 ps inside an engine at FF, worst
+crossing +19.9 ps at SS (a fill path into ``u_engine3``). The port paths,
+listed and not judged, read -28.7 ps at SS on the candidate inputs flat,
+where the mean arrival is taken over both levels' registers (section
+10.3).
+
+The routed cells by kind (``make bpr_top-cells``): logic 17,692,
+registers 5,812, repair 5,339, hold 3,915, repeaters 1,334, port 708,
+clock 314, tie 75; 35,189 in all. The picture ``runs/bpr_top_route.png``
+is this layout.
+
+12.5 Results
+------------
+
+The tenth whole run (``signoff run signoff/bpr_top.toml -j 8 --record``,
+``top-signoff-10``, 78 minutes, on the layout of commit ``5dcf766`` with the
+engine's runs ``engine-signoff-5`` and ``engine-eco-signoff5`` on the same
+engine GDS) read:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, equiv, bench, design, coverage, rtl,
+         gatesim, crossings, mutants, placement, grid, lvs, power
+         (401.0 mW), drc, parasitics, slack (42 of 42), corners, clocks,
+         constrained, exceptions, sdc, ir (1.15% VDD, 1.19% VSS), macros,
+         routing, levels, goals
+   FAIL  electrical   13 of 14: every slew and capacitance item passed
+                      (worst slew fill_channel533/A 0.255 ns at SS, at
+                      most 0.32); fail pending/*: nothing fails under the
+                      pending row bpr_top:electrical: remove the row
+   figures: setup_slack_ns=7.1e-05 hold_slack_ns=0.003766
+            power_mw=400.97 cell_area_um2=5256.4
+   SIGNOFF FAIL bpr_top (not signed off): 28 passed; failed: electrical
+
+The run had read ``signoff/pending`` with the slew row of ``top-route-9``
+still in it; the row is removed (commit ``b3d0b2e``). A whole run after that had not ended at this commit.
+
+.. table:: Main figures, ninth and tenth layouts
+
+   =====================  ==============  ==================  =====
+   Figure                 top-signoff-9   top-signoff-10      Limit
+   =====================  ==============  ==================  =====
+   setup slack, SS func   +4.9 ps         +0.07 ps            0
+   hold slack             +4.2 ps         +3.8 ps             0
+   worst slew, SS         343.3 ps        255.0 ps            320
+   static drop VDD / VSS  1.15 / 1.19%    1.15 / 1.19%        2%
+   power                  401.1 mW        401.0 mW            --
+   DRC, LVS, routing      passed          passed              --
+   routed cells           34,105          35,189              --
+   =====================  ==============  ==================  =====
+
+Report-only timing of ``top-route-10`` at 714 ps (``clk_period`` 714, the
+base's SPEF, wires read before the constraints) leaves the candidate
+inputs 9.3 ps short (``u_cand.accepted_data[12]``); ``cand_ready``
+(+4.6 ps), ``res_valid`` (+27.1 ps) and every other port path pass. The
+bin's round closes the candidate inputs (``runs/top_eco.rst`` section 1).

@@ -7,7 +7,60 @@
 Run Record: Top Timing ECO Rounds
 =================================
 
-1 Round 1 on top-route-9
+1 Round 1 on top-route-10
+=========================
+
+The base is now ``top-route-10`` (``runs/top_closure.rst`` section 12).
+The round's script now reads the start database's wires before the
+constraints and again after them, as the base's route stage does, so that
+the register pin that the port budgets count from is chosen on the
+extracted wires (``make bpr_top-eco``, ``top-eco-10``).
+
+.. table:: Round 1 on top-route-10 (the flow's own timing at SS and FF, sign-off's extraction)
+
+   ===============  ==================  ================
+   Figure           Before (714 ps)     After
+   ===============  ==================  ================
+   setup WNS / TNS  -22.7 / -2371.6 ps  +2.5 / 0 ps
+   hold worst       +3.2 ps             +2.0 ps
+   router DRC       0                   0
+   cells            35,189              35,195
+   ===============  ==================  ================
+
+The figures before are the repair's first row (all endpoints at 714 ps);
+those after are the round's report. ``scripts/eco_count.py`` compared the
+round's DEF with the start DEF: 6 added, 74 resized, 320 re-thresholded and
+23 moved cells, none removed, 400 of 35,189 cells (1.14%) against the 4%
+limit, and no frozen cell changed. Each of the 23 moved cells was also
+resized or re-thresholded (three hold buffers, eight port buffers, two
+repair buffers and ten candidate input registers, each moved at most
+1.8 um across and 1.1 um up or down); they are the ``except`` list of the
+bin's ``[frozen]`` table. ``make bpr_top-eco-check`` proved the round's
+netlist equal to the RTL (EQUIVALENT, with ``scan_en`` at 0), shifted all
+37 scan chains intact and counted 286 SLVT cells of 35,195 (0.8%, at most
+35%).
+
+The whole sign-off run of this bin (``signoff run
+signoff/bpr_top_eco.toml -j 7 --record``, ``top-eco-signoff-10``, 83
+minutes, with the engine bin's run ``engine-eco-signoff5`` on the same
+engine GDS) read:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, bench, equiv, design, coverage, rtl,
+         gatesim, frozen (8 of 8; 23 listed changes), grid, crossings,
+         placement, mutants, lvs, macros, electrical (13 of 13; worst
+         slew fill_channel533/A 0.255 ns at SS), parasitics, slack (42 of
+         42), corners, drc, power (412.5 mW), ir (1.19% VDD, 1.22% VSS),
+         clocks, exceptions, constrained, sdc, routing, levels, goals
+   figures: period_ns=0.714 setup_slack_ns=0.002449
+            hold_slack_ns=0.002648 cell_area_um2=5258.3
+   SIGNOFF PASS bpr_top_eco: 30 passed; not applicable: antenna,
+            rebuilt, faults, record
+
+The top's 1.40 GHz bin is signed off on this round.
+
+2 Round 1 on top-route-9
 ========================
 
 The base is now ``top-route-9``, the layout with the upper engines
@@ -55,12 +108,14 @@ read:
                       fill_channel873/A 0.3433 ns (at most 0.32)
    figures: period_ns=0.714 setup_slack_ns=0.006876 hold_slack_ns=0.001369
 
-A whole sign-off run of this bin was not made: the session ended first.
-Its other checks (lock, design, bench, coverage, mutants, gatesim, equiv,
-crossings, DRC, LVS, power, drop, routing, levels, goals and the rest) are
-not judged on this layout.
+The whole sign-off run of this bin (``signoff run
+signoff/bpr_top_eco.toml -j 8 --record``, ``top-eco-signoff-9``, 76
+minutes) passed 29 checks, frozen, slack (setup +6.9 ps, hold +1.4 ps at
+714 ps), gatesim, crossings, lvs, drc, power (412.6 mW), ir and routing
+among them, and ended in SIGNOFF OPEN on electrical alone: the base's two
+slew pins (``fill_channel873/A`` 343.3 ps at SS).
 
-2 Round 1 on top-route-7
+3 Round 1 on top-route-7
 ========================
 
 The 714 ps bin of the top starts from the routed database of the 741 ps
@@ -101,9 +156,9 @@ most 2.0 um by the legalizer; they are the ``except`` list of the bin's
 counted 348 SLVT cells of 39,941 (0.9%, at most 35%).
 
 The whole sign-off run of the bin is ``top-eco-signoff-7``
-(section 3).
+(section 4).
 
-3 Sign-off of the Bin on top-route-7
+4 Sign-off of the Bin on top-route-7
 ====================================
 
 ``signoff run signoff/bpr_top_eco.toml -j 8 --record``
@@ -115,7 +170,7 @@ It ended in SIGNOFF OPEN on electrical alone: the base's slew misses over
 the engines, which a round held to resizing, re-thresholding and buffers
 on its own cells cannot buffer either (listed in ``signoff/pending``).
 
-4 Earlier Round
+5 Earlier Round
 ===============
 
 The same script on the fifth base layout (``top-eco-5``, on
