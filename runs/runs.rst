@@ -82,6 +82,7 @@ extracted parasitics. Area is the standard-cell area without macros.
    top-route-9b         bpr_top     route    0.0 (+0.4)   0       +2.2   0         0      5,669     top_closure.rst
    top-route-10         bpr_top     route    0.0 (+0.0)   0       +3.2   0         0      5,665     top_closure.rst
    top-signoff-10       bpr_top     signoff  +0.07        0       +3.8   0         0      5,256     top_closure.rst
+   top-signoff-10a      bpr_top     signoff  +0.07        0       +3.8   0         0      5,256     top_closure.rst
    top-eco-10           bpr_top     eco      0.0 (+2.5)   0       +2.0   --        0      5,667     top_eco.rst
    top-eco-signoff-10   bpr_top     signoff  +2.4         0       +2.6   --        0      5,258     top_eco.rst
    ===================  ==========  =======  ===========  ======  =====  ========  =====  ========  ===================
@@ -152,7 +153,8 @@ commit ``5dcf766`` (the layout that the current commit builds); its route
 row is the flow's report, whose worst slack rounds to 0.0 ps, while the
 sign-off order of reading gives +0.17 ps there. ``top-signoff-10`` is
 the whole run on it (every check passed but electrical, which failed only
-on the stale pending row of the slew miss), ``top-eco-10`` the
+on the stale pending row of the slew miss), ``top-signoff-10a`` the
+whole run after the row's removal (SIGNOFF PASS), ``top-eco-10`` the
 top's ECO round on it and ``top-eco-signoff-10`` the bin's whole run on
 that round (SIGNOFF PASS). From ``top-route-8`` on,
 route and ECO areas are the flow report's cell area with taps, and
