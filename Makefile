@@ -540,20 +540,57 @@ handoff: bpr_top-gds bpr_top-views bpr_top-eco
 
 # ---- sign-off ---------------------------------------------------------------
 
-# Rebuilds both levels to GDS, runs the sign-off command whole on each, then
-# the project's own scripts. Every step runs, and the target fails at the end
-# if any step failed. Each run writes to its own folder under build/signoff.
-SIGNOFF_STEPS = bpr_engine-signoff bpr_top-signoff checks flat-timing check-floorplan-final audit
+# Rebuilds both levels to GDS and the ECO rounds of the 714 ps bin, gathers
+# the hand-off views, runs the project's own scripts, and then the sign-off
+# command whole on all four configurations: base and bin of each level. Every
+# step runs, and the target fails at the end if any step failed; a sign-off
+# run passes only if its last line is SIGNOFF PASS. Each run writes to its own
+# folder under build/signoff and its output to build/signoff/NAME.log.
+# SIGNOFF_JOBS runs go side by side, the two top runs first, each at
+# SIGNOFF_THREADS; neither changes a result. SIGNOFF_FLAGS adds options to
+# every run: 'make release' is 'make signoff' with the release bars
+# (--release), under which nothing may be open.
+SIGNOFF_THREADS ?= 7
+SIGNOFF_JOBS    ?= 2
+SIGNOFF_FLAGS   ?=
+SIGNOFF_BUILD    = bpr_engine-gds bpr_top-gds bpr_top-views bpr_engine-eco bpr_top-eco
+SIGNOFF_CHECKS   = checks flat-timing check-floorplan-final audit bpr_engine-eco-check bpr_top-eco-check handoff
+SIGNOFF_RUNS     = bpr_top-signoff bpr_top-eco-signoff bpr_engine-signoff bpr_engine-eco-signoff
 
-.PHONY: signoff $(foreach level,$(LEVELS),$(level)-signoff)
+SIGNOFF_CONFIG_bpr_engine-signoff     := signoff/bpr_engine.toml
+SIGNOFF_CONFIG_bpr_top-signoff        := signoff/bpr_top.toml
+SIGNOFF_CONFIG_bpr_engine-eco-signoff := signoff/bpr_engine_eco.toml
+SIGNOFF_CONFIG_bpr_top-eco-signoff    := signoff/bpr_top_eco.toml
+SIGNOFF_OUT_bpr_engine-signoff        := bpr_engine
+SIGNOFF_OUT_bpr_top-signoff           := bpr_top
+SIGNOFF_OUT_bpr_engine-eco-signoff    := eco_engine
+SIGNOFF_OUT_bpr_top-eco-signoff       := eco_top
+
+# $(call signoff_run,TARGET)
+signoff_run = mkdir -p $(BUILD)/signoff && \
+  signoff run $(SIGNOFF_CONFIG_$(1)) --out $(BUILD)/signoff/$(SIGNOFF_OUT_$(1)) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+    > $(BUILD)/signoff/$(SIGNOFF_OUT_$(1)).log 2>&1; status=$$?; \
+  verdict=$$(tail -n 1 $(BUILD)/signoff/$(SIGNOFF_OUT_$(1)).log); \
+  echo "$(SIGNOFF_CONFIG_$(1))$(if $(SIGNOFF_FLAGS), $(SIGNOFF_FLAGS)): $$verdict (exit $$status), see $(BUILD)/signoff/$(SIGNOFF_OUT_$(1)).log"; \
+  [ $$status -eq 0 ] && [ "$${verdict%% *}" = "SIGNOFF" ] && [ "$$(echo $$verdict | cut -d' ' -f2)" = "PASS" ]
+
+.PHONY: signoff release $(SIGNOFF_RUNS)
 signoff:
-	$(MAKE) bpr_engine-gds bpr_top-gds bpr_top-views
-	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	$(MAKE) $(SIGNOFF_BUILD)
+	@failed=""; for step in $(SIGNOFF_CHECKS); do \
 	  echo "==== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	  echo "==== sign-off runs: $(SIGNOFF_RUNS)"; \
+	  $(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(SIGNOFF_RUNS) || failed="$$failed sign-off"; \
 	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
 
-$(foreach level,$(LEVELS),$(level)-signoff): %-signoff: %-gds
-	signoff run $(SIGNOFF_CONFIG_$*) --out $(BUILD)/signoff/$* -j $(THREADS)
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+
+bpr_engine-signoff bpr_top-signoff: %-signoff: %-gds
+	@$(call signoff_run,$@)
+
+bpr_engine-eco-signoff bpr_top-eco-signoff: %-eco-signoff: %-eco
+	@$(call signoff_run,$@)
 
 # ---- timing ECO -------------------------------------------------------------
 
@@ -696,8 +733,3 @@ $(foreach level,$(ECO_LEVELS),$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_ch
 .PHONY: $(foreach level,$(ECO_LEVELS),$(level)-eco-check)
 $(foreach level,$(ECO_LEVELS),$(level)-eco-check): %-eco-check: $(foreach round,$(ECO_ROUNDS),%-eco-check-round$(round))
 
-# The whole sign-off of the 714 ps bin, in build/signoff/eco_engine and
-# eco_top.
-.PHONY: $(foreach level,$(ECO_LEVELS),$(level)-eco-signoff)
-$(foreach level,$(ECO_LEVELS),$(level)-eco-signoff): %-eco-signoff: %-eco
-	signoff run signoff/$*_eco.toml --out $(BUILD)/signoff/$(subst bpr_,eco_,$*) -j $(ECO_THREADS)
