@@ -380,6 +380,33 @@ flat-timing:
 	  if [ $$status -ne 0 ] || grep -q '^\[ERROR' $(FLAT_DIR)/flat_timing.log; then \
 	    echo "flat timing failed, see $(FLAT_DIR)/flat_timing.log"; exit 1; fi
 
+# ---- own checks on their cases -----------------------------------------------
+
+# The ECO cell count and the SLVT share run on small layouts written for them
+# in tests/cases. Each good case must pass and each bad one must fail with
+# its verdict printed; a script that stops without a verdict fails here.
+CASES    := tests/cases
+CASE_DIR  = $(BUILD)/cases
+
+# $(call case_run,EXPECT,NAME,COMMAND)
+case_run = $(2)() { $(3) --result $(CASE_DIR)/$(2).txt; }; expect $(1) $(2)
+
+.PHONY: check-cases
+check-cases:
+	@rm -rf $(CASE_DIR) && mkdir -p $(CASE_DIR); failed=0; \
+	expect() { "$$2" > $(CASE_DIR)/$$2.log 2>&1; status=$$?; verdict=$$(awk '$$1 == "result" { print $$2 }' $(CASE_DIR)/$$2.log); \
+	  case "$$1:$$status:$$verdict" in \
+	    pass:0:PASS|fail:1:FAIL) echo "case $$2: $$verdict as expected" ;; \
+	    *) echo "case $$2: expected $$1, exit $$status, verdict '$$verdict'"; failed=1 ;; \
+	  esac; }; \
+	$(call case_run,pass,eco_count_limit,python3 scripts/eco_count.py --round case --start $(CASES)/eco_count/start.def --end $(CASES)/eco_count/end_limit.def); \
+	$(call case_run,fail,eco_count_over,python3 scripts/eco_count.py --round case --start $(CASES)/eco_count/start.def --end $(CASES)/eco_count/end_over.def); \
+	$(call case_run,fail,eco_count_tap_moved,python3 scripts/eco_count.py --round case --start $(CASES)/eco_count/start.def --end $(CASES)/eco_count/end_tap_moved.def); \
+	$(call case_run,fail,eco_count_removed,python3 scripts/eco_count.py --round case --start $(CASES)/eco_count/start.def --end $(CASES)/eco_count/end_removed.def); \
+	$(call case_run,pass,slvt_share_within,python3 scripts/slvt_share.py --level case --layout $(CASES)/slvt_share/within.def); \
+	$(call case_run,fail,slvt_share_over,python3 scripts/slvt_share.py --level case --layout $(CASES)/slvt_share/over.def); \
+	[ $$failed -eq 0 ]
+
 # ---- test -------------------------------------------------------------------
 
 # What CI runs: both levels at full size to GDS, their constraints and taps,
@@ -389,6 +416,7 @@ flat-timing:
 # SLVT checks, then the function checks of both levels.
 .PHONY: test
 test:
+	$(MAKE) check-cases
 	$(MAKE) bpr_engine-gds bpr_top-gds
 	$(MAKE) early
 	$(MAKE) bpr_engine-equivalence bpr_top-equivalence
