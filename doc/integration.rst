@@ -49,6 +49,29 @@ later than the others, which gives the fill paths into them the time that
 their 200 um trunks across the upper engines take. The port gate flops
 and the ``cand_ready`` register are aimed at the mean.
 
+Every data input goes straight into a register and every output comes
+straight from one, so the budgets below, given in full in the Interface
+Specification section 1, end at the registers listed. The delays are taken
+from the mean clock arrival at the block's registers.
+
+.. table:: Port budgets and the registers behind them
+
+   ======================================  ============  ===============================================
+   Ports                                   Budget        Registers
+   ======================================  ============  ===============================================
+   ``cand_valid``, ``cand_data``           65% in        ``u_cand.in_valid``, ``u_cand.accepted_data``
+   ``cand_ready``                          65% out       ``u_cand.cand_ready`` and its port gate flop
+   ``ref_valid``, ``ref_data``             45% in        ``u_ref.beat_valid``, ``u_ref.beat_data``
+   ``ref_ready``                           50% out       ``u_ref.ref_ready`` and its port gate flop
+   ``src_valid``, ``src_data``             40% in        ``u_src.beat_valid``, ``u_src.beat_data``
+   ``src_ready``                           50% out       ``u_src.src_ready`` and its port gate flop
+   ``res_valid``                           50% out       ``u_collect.res_valid`` and its port gate flop
+   ``res_data``                            50% out       ``u_collect.res_data``
+   ``res_ready``                           50% in        ``u_collect.res_valid``, ``u_collect.res_data``
+   ``apb_*``                               4 ns on pclk  APB registers of ``u_apb``
+   ``scan_en``, ``scan_in``, ``scan_out``  40% of shift  chain heads and tails (section 3)
+   ======================================  ============  ===============================================
+
 3 Scan
 ======
 
@@ -136,3 +159,31 @@ bin (LEF, Liberty per corner, GDS) to ``build/bpr_engine_eco``, and
 inside. The chip's faster bin uses the ``bin714`` folder of the hand-off, whose
 top holds the engine's bin. The sign-off status of each revision is in the
 README.
+
+7 Chip Context
+==============
+
+The chip carries eight of these blocks, one per encoder core. Each block is
+placed whole, with its own ``clk``, ``pclk``, resets, APB port and scan ports,
+and the blocks share no signal. The figures below are those of one block as
+signed off, and eight times them for the chip.
+
+.. table:: One block and eight blocks
+
+   ===============================  =========================  =========================
+   Item                             One block                  Eight blocks
+   ===============================  =========================  =========================
+   area                             223,140 um2                1.785 mm2
+   power, base at 741 ps            401.0 mW                   3.21 W
+   power, bin at 714 ps             412.5 mW                   3.30 W
+   supply bumps                     59 VDD, 58 VSS             472 VDD, 464 VSS
+   scan chains                      37                         296
+   ===============================  =========================  =========================
+
+The power figures are sign-off's at TT under the sustained workload
+(``top-signoff-10a`` and ``top-eco-signoff-10``). The 296 chains need the
+chip's own scan compression or a shared scan bus, which is not part of the
+block. Each block's static drop budget of 3% per rail counts from its own
+bumps, so the chip's grid must hold every bump of every block within its
+own share of the drop.
+
