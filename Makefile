@@ -573,17 +573,19 @@ handoff: bpr_top-gds bpr_top-views bpr_top-eco
 # command whole on all four configurations: base and bin of each level. Every
 # step runs, and the target fails at the end if any step failed; a sign-off
 # run passes only if its last line is SIGNOFF PASS. Each run writes to its own
-# folder under build/signoff and its output to build/signoff/NAME.log.
-# SIGNOFF_JOBS runs go side by side, the two top runs first, each at
-# SIGNOFF_THREADS; neither changes a result. SIGNOFF_FLAGS adds options to
+# folder under build/signoff and its output to build/signoff/NAME.log. The
+# two engine runs go side by side and the top runs one at a time, since two
+# top runs together ran out of memory on a 47 GB machine. Each run takes
+# SIGNOFF_THREADS, which changes no result. SIGNOFF_FLAGS adds options to
 # every run: 'make release' is 'make signoff' with the release bars
 # (--release), under which nothing may be open.
 SIGNOFF_THREADS ?= 7
-SIGNOFF_JOBS    ?= 2
 SIGNOFF_FLAGS   ?=
 SIGNOFF_BUILD    = bpr_engine-gds bpr_top-gds bpr_top-views bpr_engine-eco bpr_top-eco
 SIGNOFF_CHECKS   = checks flat-timing check-floorplan-final audit bpr_engine-eco-check bpr_top-eco-check handoff
-SIGNOFF_RUNS     = bpr_top-signoff bpr_top-eco-signoff bpr_engine-signoff bpr_engine-eco-signoff
+SIGNOFF_PAIRED   = bpr_engine-signoff bpr_engine-eco-signoff
+SIGNOFF_ALONE    = bpr_top-signoff bpr_top-eco-signoff
+SIGNOFF_RUNS     = $(SIGNOFF_PAIRED) $(SIGNOFF_ALONE)
 
 SIGNOFF_CONFIG_bpr_engine-signoff     := signoff/bpr_engine.toml
 SIGNOFF_CONFIG_bpr_top-signoff        := signoff/bpr_top.toml
@@ -607,8 +609,10 @@ signoff:
 	$(MAKE) $(SIGNOFF_BUILD)
 	@failed=""; for step in $(SIGNOFF_CHECKS); do \
 	  echo "==== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
-	  echo "==== sign-off runs: $(SIGNOFF_RUNS)"; \
-	  $(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(SIGNOFF_RUNS) || failed="$$failed sign-off"; \
+	  echo "==== sign-off runs: $(SIGNOFF_PAIRED)"; \
+	  $(MAKE) --no-print-directory -k -j 2 $(SIGNOFF_PAIRED) || failed="$$failed engine-sign-off"; \
+	  for step in $(SIGNOFF_ALONE); do \
+	  echo "==== sign-off run: $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
 
 release:
