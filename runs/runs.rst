@@ -85,6 +85,10 @@ extracted parasitics. Area is the standard-cell area without macros.
    top-signoff-10a      bpr_top     signoff  +0.07        0       +3.8   0         0      5,256     top_closure.rst
    top-eco-10           bpr_top     eco      0.0 (+2.5)   0       +2.0   --        0      5,667     top_eco.rst
    top-eco-signoff-10   bpr_top     signoff  +2.4         0       +2.6   --        0      5,258     top_eco.rst
+   release-engine       bpr_engine  signoff  +15.7        0       +2.5   0         0      9,867     release.rst
+   release-engine-eco   bpr_engine  signoff  +11.7        0       +6.2   0         0      9,886     release.rst
+   release-top          bpr_top     signoff  +0.07        0       +3.8   0         0      5,256     release.rst
+   release-top-eco      bpr_top     signoff  +2.4         0       +2.6   --        0      5,258     release.rst
    ===================  ==========  =======  ===========  ======  =====  ========  =====  ========  ===================
 
 A WNS of 0.0 means that no endpoint fails; the worst slack follows in
@@ -159,3 +163,10 @@ top's ECO round on it and ``top-eco-signoff-10`` the bin's whole run on
 that round (SIGNOFF PASS). From ``top-route-8`` on,
 route and ECO areas are the flow report's cell area with taps, and
 sign-off areas the sign-off command's cell area.
+
+The ``release-`` rows are the whole runs with the release bars of release
+1.0 (commit ``6399b95``), from one clean checkout built by ``make
+release`` (``runs/release.rst``). Their base layouts are byte for byte those of
+``engine-signoff-5`` and ``top-signoff-10a``. No checksum of the bins'
+earlier DEFs was kept; their rounds touched the same cells in the same
+counts as recorded, and the record check found the figures within 2%.
