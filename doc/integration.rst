@@ -20,17 +20,27 @@ Specification.
 ===================
 
 ``clk`` and ``pclk`` are asynchronous to each other, and the block needs no
-phase relation between them. Both resets may be asserted and released at any
-time: each is synchronized inside the block in assertion and release.
-``rst_n`` closes ``cand_ready``, ``ref_ready``, ``src_ready`` and
-``res_valid`` at once through a gate of flops that it clears directly, so
-these outputs are low from power-on and fall without a clock edge; a partner
-that is not reset with the block must assert ``rst_n`` from a register on
-``clk`` or tolerate that. ``presetn`` closes ``apb_pready`` one cycle before
-the APB logic enters reset, and the APB master must share ``presetn``. At
-power-on ``rst_n`` must be released no earlier than four ``pclk`` cycles
-after ``presetn`` is asserted. The
-streams into the block must restart at a CTU boundary after ``rst_n``.
+phase relation between them. In functional mode ``clk`` must run at least 2.5
+times as fast as ``pclk``. The core then sees a commit request that
+``presetn`` clears before the shadow is reset, so that a commit waiting for
+its bank never copies the reset values. ``pclk`` may stop at any time. The
+core runs on, and its fetch after ``rst_n``, commits and status snapshots wait
+until ``pclk`` runs again.
+
+Both resets may be asserted and released at any time: each is synchronized
+inside the block in assertion and release. ``rst_n`` closes ``cand_ready``,
+``ref_ready``, ``src_ready`` and ``res_valid`` at once through a gate of flops
+that it clears directly, so these outputs are low from power-on and fall
+without a clock edge; a partner that is not reset with the block must assert
+``rst_n`` from a register on ``clk`` or tolerate that. The core logic is reset
+at the fourth rising edge of ``clk`` after ``rst_n`` is asserted (the fifth
+when the first stage misses the first edge). The APB master must share
+``presetn``. ``apb_pready`` falls at the third rising edge of ``pclk`` after
+``presetn`` is asserted (the fourth when the first stage misses the first
+edge), and the APB registers are reset at the next edge. At power-on ``rst_n``
+must be released no earlier than four ``pclk`` cycles after ``presetn`` is
+asserted. The streams into the block must restart at a CTU boundary after
+``rst_n``.
 
 Because the assertion is synchronized too, the block is not in reset
 until the reset has passed three edges of its clock. At power-up the logic

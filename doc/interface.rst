@@ -11,7 +11,9 @@ Baldock-BPR Interface Specification
 ===========
 
 Every interface is valid/ready. A transfer takes place at the rising edge of
-``clk`` at which both ``valid`` and ``ready`` are high. Every output comes
+``clk`` at which both ``valid`` and ``ready`` are high. A sender may lower
+``valid`` before its transfer, and only transferred words count. ``res_valid``
+and ``res_data`` hold until the result is taken. Every output comes
 from a register and every input goes straight into one. The core
 handshake outputs (``cand_ready``, ``ref_ready``, ``src_ready`` and
 ``res_valid``) also pass a gate that holds them low while ``rst_n`` is
@@ -37,8 +39,9 @@ from the mean clock arrival at the level's registers.
    ref_data           in    240    north   24 samples, sample 0 in [9:0]
    src_valid          in    1      north   source fill beat valid
    src_ready          out   1      north   source fill ready
-   src_data           in    128    north   eight 16-bit containers, sample in
-                                           bits [9:0] of each, 0 in [15:0]
+   src_data           in    128    north   eight 16-bit containers, 0 in
+                                           [15:0], sample in bits [9:0] of
+                                           each, bits [15:10] are ignored
    res_valid          out   1      west    result valid
    res_ready          in    1      west    result ready
    res_data           out   128    west    result word (section 4)
@@ -84,10 +87,11 @@ chain of ``pclk`` registers.
 The three input streams restart at a CTU boundary after ``rst_n``. For each CTU
 the reference stream carries 1024 beats (512 for the list 0 window, then 512
 for list 1), the source stream carries 512 beats, and the candidate stream
-carries the CTU's blocks. The CTU's last block ends with a candidate whose
-``end`` flag is set. Every CTU whose windows are sent must be used by at least
-one block. Tags must be distinct within a block, and a block is a run of
-candidates from a ``first`` candidate to a ``last`` candidate.
+carries the CTU's blocks. A CTU may carry any number of blocks, at any
+positions, but every CTU whose windows are sent must be used by at least one.
+The CTU's last block ends with a candidate whose ``end`` flag is set. Tags must
+be distinct within a block, and a block is a run of candidates from a
+``first`` candidate to a ``last`` candidate.
 
 2.2 Reference beats
 -------------------
@@ -105,8 +109,9 @@ have been taken.
 
 Beat ``k`` of a CTU carries source samples ``8k`` to ``8k + 7`` of the 64x64 CTU
 in raster order. The two source regions are used alternately, CTU by CTU.
-``src_ready`` is high while a region is free. A region is free after reset, and
-again once the block fill of its CTU's ``end`` block has finished.
+``src_ready`` is high while a region is free, except in the two cycles after a
+CTU's last beat. A region is free after reset, and again once the block fill
+of its CTU's ``end`` block has finished.
 
 2.4 Candidate acceptance
 ------------------------
@@ -180,7 +185,7 @@ One result leaves for each block, in block order.
    ========  ===========  ====================================================
 
 When ``none`` is set, ``tag`` and ``context`` are the block's last candidate's,
-and ``weight`` and every cost are zero.
+and ``weight``, ``total`` and every cost are zero.
 
 5 Registers
 ===========
@@ -211,7 +216,8 @@ and changes nothing; such a read returns zero.
 Unused bits read as zero. A write of 1 to ``COMMIT`` while a commit is pending,
 or while the core is fetching the shadow after ``rst_n``, is ignored, so software polls bit 0 before the next
 commit. The status counters wrap and are snapshots that the core sends
-continually, so a read can be a few hundred nanoseconds old.
+continually. A read can be up to 150 ns old, and the first snapshot after
+``presetn`` can predate its assertion.
 
 6 Engine Ports
 ==============
@@ -324,7 +330,8 @@ Where two requests can meet on one resource, the outcome is fixed as follows.
    commit against a block boundary             the block uses the bank that was active when its
                                                ``first`` candidate was accepted
    commit while both banks hold blocks         the copy waits until the idle bank's blocks have
-                                               left the collector
+                                               left the collector; a block leaves the collector
+                                               when its result enters the output register
    second commit while one is pending          ignored; ``COMMIT`` bit 0 shows the pending one
    ``rst_n`` against any core handshake        no transfer completes once ``rst_n`` is asserted;
                                                in-flight work, windows, regions and cost buffers
@@ -351,22 +358,28 @@ following effect.
 
 ``rst_n`` closes ``cand_ready``, ``ref_ready``, ``src_ready`` and ``res_valid``
 as soon as it is asserted, with no clock edge, so they are also low from
-power-on. The engine handshakes close one cycle before the core logic enters
-reset, at the third or fourth rising edge of ``clk`` after the assertion
-(the fourth when the first stage misses the first edge). The core
-drops all work in flight, every window, region and cost buffer is emptied, and
-the fill counters restart. After release ``ref_ready`` and ``src_ready`` rise in the
-first cycle out of reset. The core fetches the committed configuration, and
-``cand_ready`` rises once that copy is complete and the first CTU's windows and
-region are complete. A transfer
-offered in the first cycle after release waits until its port is open and then
-completes normally. The APB registers are not touched.
+power-on. The engine handshakes close at the third rising edge of ``clk``
+after the assertion (the fourth when the first stage misses the first edge),
+and the core logic is reset at the next edge. The core drops all work in
+flight, every window, region and cost buffer is emptied, and the fill counters
+restart. ``ref_ready`` and ``src_ready`` rise at the fourth rising edge of
+``clk`` after release (the fifth when the first stage misses the first edge).
+The core fetches the committed configuration, and ``cand_ready`` rises once
+that copy is complete and the first CTU's windows and region are complete.
+When ``rst_n`` is released while ``presetn`` is asserted, the fetch after
+``rst_n`` waits until the APB logic is out of reset, so ``cand_ready`` stays
+low while ``presetn`` is asserted. A transfer offered in the first cycle after
+release waits until its port is open and then completes normally. The APB
+registers are not touched.
 
 The APB master must share ``presetn``, as the APB protocol has it, so that no
-access is under way while ``presetn`` is asserted. ``apb_pready`` is not gated
-and closes when the second synchronizer stage is asserted, at the second
-rising edge of ``pclk``. ``apb_pslverr`` counts only with ``apb_pready``. The APB logic enters reset at
-the third or fourth rising edge of ``pclk`` after the assertion. It resets the working registers, the committed shadow and the status
-snapshot. The core keeps running with its banks as they were. An access whose
-setup phase falls in the first cycle after release completes with the reset
-values; status registers read zero until the core's next snapshot arrives.
+access is under way while ``presetn`` is asserted. ``apb_pready`` is not gated.
+It falls at the third rising edge of ``pclk`` after ``presetn`` is asserted
+(the fourth when the first stage misses the first edge), and the APB registers
+(the working registers, the committed shadow and the status snapshot) are reset
+at the next edge. ``apb_pslverr`` counts only with ``apb_pready``. The core
+keeps running with its banks as they were. An access whose setup phase falls
+in the first cycle after release completes with the reset values, and the
+status registers read zero until the core's next snapshot arrives. ``COMMIT``
+bit 0 can read 1 for up to four ``pclk`` cycles after release while the
+acknowledge of a commit that the core had taken returns.

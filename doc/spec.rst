@@ -61,11 +61,11 @@ design.
                        leaves on ``res_data``, in block order.
    ====  ============  ===========================================================
 
-A coding tree unit (CTU) is 64x64 samples and holds 16 blocks of 16x16. The
-reference fill writes one 128x96 window per list, centred on the CTU, so the
-window starts 32 samples left of and 16 samples above the CTU. The source fill
-writes the CTU's 64x64 source region into one of two regions, which alternate
-from one CTU to the next.
+A coding tree unit (CTU) is 64x64 samples, with 16 positions for a 16x16
+block. The reference fill writes one 128x96 window per list, centred on the
+CTU, so the window starts 32 samples left of and 16 samples above the CTU. The
+source fill writes the CTU's 64x64 source region into one of two regions,
+which alternate from one CTU to the next.
 
 The first candidate of a block fixes the block's 32x32 engine window for each
 list. For list ``L`` with vector ``(mvx, mvy)`` in 1/16 sample and block position
