@@ -213,9 +213,12 @@ and changes nothing; such a read returns zero.
                               19:16, active bank in 20
    =======  ========  ======  ====================================================
 
-Unused bits read as zero. A write of 1 to ``COMMIT`` while a commit is pending,
-or while the core is fetching the shadow after ``rst_n``, is ignored, so software polls bit 0 before the next
-commit. The status counters wrap and are snapshots that the core sends
+Unused bits read as zero. A write of 1 to ``COMMIT`` while a commit is pending
+is ignored, so software polls bit 0 before the next commit. Any other write of
+1 is taken, and bit 0 reads 1 until the core has copied the committed values
+into its idle bank. A commit written while the core fetches the shadow after
+``rst_n`` keeps the working registers as they were at the write and starts once
+the fetch has ended. The status counters wrap and are snapshots that the core sends
 continually. A read can be up to 150 ns old, and the first snapshot after
 ``presetn`` can predate its assertion.
 
@@ -321,7 +324,8 @@ Where two requests can meet on one resource, the outcome is fixed as follows.
    source fill write and source row read       the write takes the cycle; the read uses a free
                                                cycle, and the row is prefetched ahead of use
    cost buffer full                            the sequencer starts no candidate until there is
-                                               room for 16 words
+                                               room for 16 words; the top sends a candidate to
+                                               an idle engine with room before any other
    cost buffer empty at a request              the words follow once the candidate is complete
    result port blocked                         the collector stops, the queue fills and
                                                ``cand_ready`` falls
@@ -333,6 +337,9 @@ Where two requests can meet on one resource, the outcome is fixed as follows.
                                                left the collector; a block leaves the collector
                                                when its result enters the output register
    second commit while one is pending          ignored; ``COMMIT`` bit 0 shows the pending one
+   commit during the fetch after ``rst_n``     held with the working registers as written; it
+                                               starts once the fetch has ended, and ``COMMIT``
+                                               bit 0 reads 1 until the core has copied it
    ``rst_n`` against any core handshake        no transfer completes once ``rst_n`` is asserted;
                                                in-flight work, windows, regions and cost buffers
                                                are dropped

@@ -334,7 +334,10 @@ engine reads the buffer under fill, and 128 when one does.
 
 The dispatcher takes candidates in acceptance order. An evaluated candidate goes
 to an engine whose descriptor slot is empty, an idle engine (nothing held or
-running) before a busy one and the lowest index first. Descriptors carry the
+running, and room in its cost buffer) before the others and the lowest index
+first. The top counts, per engine, the candidates sent whose last cost word it
+has not yet read, so an engine whose cost buffer is full under result
+back-pressure is not idle. Descriptors carry the
 block's weights from its configuration bank. Every candidate, evaluated or not,
 enters a 32-entry queue in acceptance order, which the collector reads.
 
@@ -445,8 +448,10 @@ the engines and the collector use that bank.
 
 After ``rst_n`` the core fetches the committed shadow by a request and
 acknowledge of its own. The ``pclk`` side starts no commit while a fetch is
-acknowledged, so the shadow is stable when the core copies it, and the core
-raises no ready before the copy is complete.
+requested or acknowledged, so the shadow is stable when the core copies it,
+and the core raises no ready before the copy is complete. A commit written
+during the fetch is held with a copy of the working registers and starts once
+the fetch handshake has ended, so it is never lost.
 
 ``presetn`` resets the working registers and the shadow, never starts a commit
 and leaves the core's banks as they were. Its second synchronizer stage clears
@@ -456,7 +461,10 @@ values. A commit that is pending when ``presetn`` is asserted is either applied
 with its committed values or dropped.
 
 Status counters cross from the core as snapshots, which the core sends
-continually through a request and acknowledge handshake. These crossings and the
+continually through a request and acknowledge handshake. The snapshot stands
+still from its request until the ``pclk`` side has copied it. ``rst_n`` clears
+the request at once, so after ``rst_n`` the core loads no snapshot until its
+fetch handshake has ended, by which time any copy of the old request is over. These crossings and the
 two resets are the only ones.
 
 7 Floorplan

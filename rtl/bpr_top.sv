@@ -360,6 +360,7 @@ module bpr_top
   logic [3:0]                     engine_cost_valid;
   logic [3:0][COST_WORD_BITS-1:0] engine_cost_data;
   logic [3:0]                     engine_done_valid;
+  logic [3:0]                     candidate_read;
   logic [3:0]                     engine_done_buf;
   logic [3:0]                     engine_busy;
   logic [3:0][1:0]                engine_buf_busy;
@@ -398,6 +399,7 @@ module bpr_top
     .done_buf           (engine_done_buf),
     .busy               (engine_busy),
     .buf_busy           (engine_buf_busy),
+    .candidate_read     (candidate_read),
     .skid_count         (skid_count),
     .dispatch_pending   (dispatch_pending),
     .buffer_in_use      (buffer_in_use),
@@ -459,6 +461,7 @@ module bpr_top
     .cost_ready      (engine_cost_ready),
     .cost_valid      (engine_cost_valid),
     .cost_data       (engine_cost_data),
+    .candidate_read  (candidate_read),
     .res_valid       (res_valid_q),
     .res_ready       (res_ready),
     .res_data        (res_data),
@@ -700,5 +703,44 @@ module bpr_top
            || $past(u_dispatch.desc_ready_q[e], 4)))
       else $error("first candidate on idle engine %0d read later than cycle 6", e);
   end
+
+  // ---- assertions: status snapshot crossing ---------------------------------
+
+  // Each rise of the snapshot request gets a serial number, kept with the
+  // snapshot as it stood then. The serial follows the request through the
+  // APB side's synchronizer, sampled as its first stage is, so that each copy
+  // is checked against the request that it answers. A rise not yet counted
+  // at a clk edge is counted when pclk samples it.
+  localparam int SERIALS = 16;
+
+  int unsigned            snapshot_serial = 0;
+  logic                   snapshot_request_seen = 1'b0;
+  logic [STATUS_BITS-1:0] snapshot_at_request [SERIALS];
+  int unsigned            snapshot_serial_now;
+  int unsigned            snapshot_serial_stage [2] = '{0, 0};
+  logic                   apb_reset_seen = 1'b0;
+
+  assign snapshot_serial_now = snapshot_serial + ((snapshot_request && !snapshot_request_seen) ? 1 : 0);
+
+  always_ff @(posedge clk) begin
+    snapshot_request_seen <= snapshot_request;
+    if (snapshot_request && !snapshot_request_seen) begin
+      snapshot_serial <= snapshot_serial + 1;
+      snapshot_at_request[(snapshot_serial + 1) % SERIALS] <= snapshot;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    snapshot_serial_stage[0] <= snapshot_request ? snapshot_serial_now : 0;
+    snapshot_serial_stage[1] <= snapshot_serial_stage[0];
+    if (!apb_rst_n) begin
+      apb_reset_seen <= 1'b1;
+    end
+  end
+
+  a_snapshot_still: assert property (@(posedge pclk) disable iff (apb_rst_n !== 1'b1 || !apb_reset_seen)
+    (snapshot_request_sync && !snapshot_acknowledge && snapshot_serial_stage[1] != 0)
+    |-> (snapshot == snapshot_at_request[snapshot_serial_stage[1] % SERIALS]))
+    else $error("status snapshot changed between request %0d and its copy", snapshot_serial_stage[1]);
 
 endmodule

@@ -110,21 +110,32 @@ module bpr_top_apb #(
 
   // The request and both acknowledges are levels of a four-phase handshake.
   // A commit is pending from the write until the core's acknowledge falls,
-  // and a write of 1 to COMMIT is ignored while one is pending or while the
-  // core fetches the shadow. The port stage of presetn clears the request
-  // and the fetch acknowledge one cycle before the shadow is reset, so that
-  // a copy the core has already started still takes the committed values.
+  // and a write of 1 to COMMIT is ignored while one is pending. A commit
+  // written while the core fetches the shadow after rst_n is held, with the
+  // working registers as written, and starts once the fetch has ended, so
+  // the shadow stands still for the fetch. The port stage of presetn clears
+  // the request, the held commit and the fetch acknowledge one cycle before
+  // the shadow is reset, so that a copy the core has already started still
+  // takes the committed values.
 
-  logic pending;
-  logic commit;
+  logic                   pending;
+  logic                   fetching;
+  logic                   commit_write;
+  logic                   commit;
+  logic                   held;
+  logic [CONFIG_BITS-1:0] held_config;
+  logic [CONFIG_BITS-1:0] working;
 
-  assign pending = commit_request | commit_acknowledge;
-  assign commit  = write & (apb_paddr == A_COMMIT) & apb_pwdata[0]
-                 & ~pending & ~fetch_request & ~fetch_acknowledge;
+  assign working      = {filter, rate4, rate3, rate2, rate1, rate0, weights};
+  assign fetching     = fetch_request | fetch_acknowledge;
+  assign pending      = commit_request | commit_acknowledge | held;
+  assign commit_write = write & (apb_paddr == A_COMMIT) & apb_pwdata[0] & ~pending;
+  assign commit       = (commit_write | held) & ~fetching;
 
   always_ff @(posedge pclk) begin
     if (!port_rst_n || !rst_n) begin
       commit_request    <= 1'b0;
+      held              <= 1'b0;
       fetch_acknowledge <= 1'b0;
     end else begin
       if (commit) begin
@@ -132,13 +143,18 @@ module bpr_top_apb #(
       end else if (commit_acknowledge) begin
         commit_request <= 1'b0;
       end
+      held              <= (held | commit_write) & fetching;
       fetch_acknowledge <= fetch_request;
+    end
+
+    if (commit_write) begin
+      held_config <= working;
     end
 
     if (!rst_n) begin
       shadow <= {3'd0, 60'd0, WEIGHTS_RESET};
     end else if (commit) begin
-      shadow <= {filter, rate4, rate3, rate2, rate1, rate0, weights};
+      shadow <= held ? held_config : working;
     end
   end
 
@@ -215,7 +231,11 @@ module bpr_top_apb #(
     else $error("committed shadow changed before the acknowledge");
 
   a_no_commit_in_fetch: assert property (@(posedge pclk) disable iff (rst_n !== 1'b1 || !reset_seen)
-    fetch_acknowledge |-> ~commit)
+    fetching |-> ~commit)
     else $error("commit started during a fetch");
+
+  a_held_commit_kept: assert property (@(posedge pclk) disable iff (rst_n !== 1'b1 || !reset_seen || !port_rst_n)
+    (commit_write & fetching) |=> held)
+    else $error("commit written during a fetch was not held");
 
 endmodule

@@ -29,6 +29,7 @@ module bpr_top_collect
   output logic [3:0]                     cost_ready,
   input  logic [3:0]                     cost_valid,
   input  logic [3:0][COST_WORD_BITS-1:0] cost_data,
+  output logic [3:0]                     candidate_read,
 
   // ---- result port ---------------------------------------------------------
   output logic                           res_valid,
@@ -146,6 +147,17 @@ module bpr_top_collect
         cost_ready[e] <= 1'b0;
       end else begin
         cost_ready[e] <= pop_evaluated & (entry_engine == e[1:0]);
+      end
+    end
+  end
+
+  // The last word of a candidate frees its slot in the engine's cost buffer.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      if (!rst_n) begin
+        candidate_read[e] <= 1'b0;
+      end else begin
+        candidate_read[e] <= word_last & (receive_engine == e[1:0]);
       end
     end
   end

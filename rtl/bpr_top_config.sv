@@ -158,16 +158,33 @@ module bpr_top_config
   end
 
   // The snapshot holds still from the request until the acknowledge falls.
+  // rst_n clears the request without waiting for the acknowledge, while the
+  // APB side may still be copying the snapshot. After reset the snapshot
+  // therefore stays as it is until the fetch handshake has ended: the fetch
+  // request rises after that clear, so its acknowledge falls only after the
+  // APB side has taken any copy and dropped its own acknowledge.
+
+  logic snapshot_enable;
+  logic snapshot_load;
+
+  assign snapshot_load = snapshot_enable & ~snapshot_request & ~snapshot_acknowledge;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      snapshot_enable  <= 1'b0;
       snapshot_request <= 1'b0;
-    end else if (!snapshot_request && !snapshot_acknowledge) begin
-      snapshot_request <= 1'b1;
-    end else if (snapshot_request && snapshot_acknowledge) begin
-      snapshot_request <= 1'b0;
+    end else begin
+      if (config_ready && !fetch_request && !fetch_acknowledge) begin
+        snapshot_enable <= 1'b1;
+      end
+      if (snapshot_load) begin
+        snapshot_request <= 1'b1;
+      end else if (snapshot_request && snapshot_acknowledge) begin
+        snapshot_request <= 1'b0;
+      end
     end
 
-    if (!snapshot_request && !snapshot_acknowledge) begin
+    if (snapshot_load) begin
       snapshot <= {active_bank, engines_busy, skipped_count, result_count, accepted_count};
     end
   end

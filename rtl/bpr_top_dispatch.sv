@@ -38,6 +38,7 @@ module bpr_top_dispatch
   input  logic [3:0]                            done_buf,
   input  logic [3:0]                            busy,
   input  logic [3:0][1:0]                       buf_busy,
+  input  logic [3:0]                            candidate_read,
 
   // ---- state for pacing, fill and status -----------------------------------
   output logic [SW:0]                           skid_count,
@@ -222,11 +223,14 @@ module bpr_top_dispatch
   // ---- engine choice -------------------------------------------------------
 
   // An engine with an empty descriptor slot holds the credit. An idle one,
-  // with nothing held or running, goes before a busy one, then the lowest
-  // index.
+  // with nothing held or running and room in its cost buffer, goes before
+  // the others, then the lowest index. An engine whose cost buffer holds 8
+  // candidates' words cannot start until the collector reads one out, so
+  // under result back-pressure it is not idle.
 
   logic [3:0]      credit;
   logic [3:0][1:0] in_flight [2];
+  logic [3:0][3:0] unread;
   logic [3:0]      idle;
   logic [3:0]      eligible;
   logic [3:0]      choice;
@@ -235,7 +239,8 @@ module bpr_top_dispatch
 
   always_comb begin
     for (int e = 0; e < 4; e++) begin
-      idle[e] = credit[e] & (in_flight[0][e] == 2'd0) & (in_flight[1][e] == 2'd0);
+      idle[e] = credit[e] & (in_flight[0][e] == 2'd0) & (in_flight[1][e] == 2'd0)
+              & (unread[e] < 4'(CANDIDATES_IN_COST));
     end
     eligible = (idle != 4'd0) ? idle : credit;
     choice   = eligible & (~eligible + 4'd1);
@@ -253,6 +258,20 @@ module bpr_top_dispatch
       credit <= 4'hF;
     end else begin
       credit <= (credit & ~({4{go}} & choice)) | desc_ready_q;
+    end
+  end
+
+  // ---- candidates in the cost buffers ----------------------------------------
+
+  // Candidates sent to each engine whose last cost word has not yet come in.
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unread <= '0;
+    end else begin
+      for (int e = 0; e < 4; e++) begin
+        unread[e] <= unread[e] + {3'd0, go & choice[e]} - {3'd0, candidate_read[e]};
+      end
     end
   end
 
@@ -423,6 +442,12 @@ module bpr_top_dispatch
   a_credit_return: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (desc_ready_q & credit) == 4'd0)
     else $error("descriptor credit returned twice");
+
+  for (genvar e = 0; e < 4; e++) begin : g_unread
+    a_unread_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+      (unread[e] <= 4'(CANDIDATES_IN_COST + 2)) && !(candidate_read[e] && unread[e] == 4'd0))
+      else $error("engine %0d: count of candidates with unread cost words out of range", e);
+  end
 
   for (genvar e = 0; e < 4; e++) begin : g_assert
     for (genvar b = 0; b < 2; b++) begin : g_buffer

@@ -130,7 +130,7 @@ reason = "the committed shadow stands still from its commit or fetch request unt
 [[crossing]]
 scheme = "qualified"
 from   = ["u_config.snapshot*"]
-reason = "the status snapshot stands still while its request is raised, until the APB side acknowledges"
+reason = "the status snapshot stands still from its request until the APB side acknowledges; rst_n clears the request at once, so after rst_n the core loads no snapshot until its fetch handshake has ended, which is after any copy of the old request"
 
 # ---- outline ----------------------------------------------------------------
 

@@ -246,7 +246,6 @@ module bpr_top_tb;
   int checked_ignored    = 0;
   int core_resets        = 0;
   int apb_resets         = 0;
-
   function automatic void print_summary();
     $display("CHECKED run %s seed %0d", test_name, seed);
     $display("CHECKED results %0d against the model, %0d with several possible configurations (%0d took a newer one)",
@@ -801,6 +800,9 @@ module bpr_top_tb;
       epoch_low  = e;
       epoch_high = e;
     end
+    // A commit still pending ends in the epoch of the shadow as it stands.
+    if (commit_state == COMMIT_MAYBE || commit_state == COMMIT_RACE)
+      commit_epoch = epoch_high;
     epoch_floor        = epoch_low;
     bank_known         = 1'b0;
     last_core_reset_ns = $realtime;
@@ -1228,7 +1230,7 @@ module bpr_top_tb;
         COMMIT_HELD:
           if (!value[0])
             fail("COMMIT shows no pending commit while the idle bank still holds blocks");
-        COMMIT_MAYBE:
+        default:
           if (!value[0]) begin
             if (commit_epoch > epoch_low)
               epoch_low = commit_epoch;
@@ -1236,9 +1238,6 @@ module bpr_top_tb;
               bank_expect = !bank_expect;
             commit_state = COMMIT_IDLE;
           end
-        default:
-          if (!value[0])
-            commit_state = COMMIT_IDLE;
       endcase
     end
     if (index >= 6)
@@ -1719,6 +1718,114 @@ module bpr_top_tb;
     end
   endtask
 
+  // ---- cases ---------------------------------------------------------------
+
+  localparam int HELD_GAPS [2] = '{0, 300};
+
+  // Configuration that differs from c in every register
+  function automatic config_t config_apart(config_t c);
+    config_t next;
+    bit      same;
+    do begin
+      next = random_config(0);
+      same = 1'b0;
+      for (int i = 0; i < 5; i++)
+        same |= register_word(next, i) == register_word(c, i);
+    end while (same);
+    return next;
+  endfunction
+
+  // Commit written during the fetch after rst_n. rst_n is low for exactly
+  // three clk periods, and the write completes from 0.5 to 85.75 ns after
+  // the release, in steps of 2.75 ns that move the release across the pclk
+  // period. COMMIT must read 1 after the write, and the block that follows
+  // must use the new configuration.
+  task automatic commit_in_fetch();
+    logic [31:0] value;
+    real         done_after;
+    real         edge_ns;
+    real         release_ns;
+    int          edges;
+    int          ctu;
+
+    for (int point = 0; point < 32; point++) begin
+      wait_idle();
+      write_config(config_apart(config_from(working)));
+      done_after = 0.5 + 2.75 * point;
+      edges      = int'($floor(done_after / 10.0)) + 2;
+      pclk_sync();
+      edge_ns    = $realtime - pclk_drive_ns;
+      release_ns = edge_ns + 10.0 * edges - done_after;
+      commit_race_next = 1'b1;
+      fork
+        begin
+          #(release_ns - 3.0 * clk_period_ns - $realtime);
+          rst_n = 1'b0;
+          core_resets++;
+          #(3.0 * clk_period_ns);
+          rst_n = 1'b1;
+        end
+        begin
+          repeat (edges - 2)
+            pclk_sync();
+          reg_write(ADDR_COMMIT, 32'h1, 1'b1);
+        end
+      join
+      reg_read(ADDR_COMMIT, value);
+      if (!value[0])
+        fail($sformatf("COMMIT reads 0 after a commit written %0.2f ns after rst_n was released", done_after));
+      add_ctu(DATA_SMOOTH, ctu);
+      add_block(ctu, point % 4, (point / 4) % 4, 2, MODE_INSIDE, 1'b1);
+      commit_wait();
+    end
+    wait_idle();
+  endtask
+
+  // Candidates with res_ready low: two lone blocks, then a block of forty
+  // that fills the cost buffers, once back to back and once spaced so that
+  // each candidate finds the engines idle. res_ready rises once no
+  // candidate has been taken for 2000 cycles.
+  task automatic results_held();
+    int ctu;
+    int count;
+    int since;
+    foreach (HELD_GAPS[k]) begin
+      res_hold = 1'b1;
+      add_ctu(DATA_SMOOTH, ctu);
+      add_block(ctu, 0, 0, 1, MODE_INSIDE, 1'b0);
+      add_block(ctu, 1, 0, 1, MODE_INSIDE, 1'b0);
+      add_block(ctu, 2, 0, 40, MODE_INSIDE, 1'b1, 0, HELD_GAPS[k]);
+      while (ctu_accepted[ctu] == 0)
+        @(posedge clk);
+      count = 0;
+      since = 0;
+      while (cand_plan.size() != 0 && since < 2000) begin
+        @(posedge clk);
+        since = (accepted_count == count) ? since + 1 : 0;
+        count = accepted_count;
+      end
+      res_hold = 1'b0;
+      wait_idle();
+    end
+  endtask
+
+  // rst_n pulses during the status snapshot crossing. Each commit flips the
+  // active bank, so the snapshot differs from the one a core reset would
+  // load, and the pulse then steps through the snapshot period. The commit
+  // comes 200 ns after the previous pulse, well after the fetch.
+  task automatic snapshot_resets();
+    real phases [4] = '{0.15, 0.4, 0.65, 0.9};
+    for (int pulse = 0; pulse < 48; pulse++) begin
+      #(200.0);
+      reg_write(ADDR_COMMIT, 32'h1);
+      commit_wait();
+      #(1.3 * pulse);
+      core_reset_assert(phases[(pulse + seed) % 4]);
+      core_reset_release(phases[(pulse / 4 + seed) % 4]);
+    end
+    #(200.0);
+  endtask
+
   // ---- runs ----------------------------------------------------------------
 
   task automatic run_workload();
@@ -1979,6 +2086,8 @@ module bpr_top_tb;
     commit_config(random_config(0));
     add_traffic(DATA_SMOOTH, 2, 2, 2, MODE_INSIDE);
     wait_idle();
+
+    commit_in_fetch();
     status_quiet_check();
   endtask
 
@@ -2093,6 +2202,8 @@ module bpr_top_tb;
     clk_cycles(6);
     core_reset_release(0.3);
     wait_core_up();
+
+    snapshot_resets();
     status_quiet_check();
   endtask
 
@@ -2346,7 +2457,20 @@ module bpr_top_tb;
         fail($sformatf("first candidate accepted %0d cycles after the last one, with its buffer free",
                        first_delay));
     end
+
+    results_held();
     status_quiet_check();
+  endtask
+
+  task automatic run_cases(string name);
+    start_up();
+    commit_config(random_config(0));
+    case (name)
+      "commit_in_fetch": commit_in_fetch();
+      "results_held":    results_held();
+      "snapshot_resets": snapshot_resets();
+      default:           fail($sformatf("unknown case %s", name));
+    endcase
   endtask
 
   // ---- main ----------------------------------------------------------------
@@ -2377,6 +2501,8 @@ module bpr_top_tb;
       "apb":          run_apb();
       "mixed":        run_mixed();
       "dispatch":     run_dispatch();
+      "commit_in_fetch", "results_held", "snapshot_resets":
+                      run_cases(test_name);
       default:        fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
