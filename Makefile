@@ -111,11 +111,12 @@ $(foreach level,$(LEVELS),$(level)-cts): %-cts: %-place
 $(foreach level,$(LEVELS),$(level)-route): %-route: %-cts
 	$(call stage,$*,route,$(call layout_run,$*,route,flow/$*/route.tcl))
 
-# The top's stream takes in the engine's own.
+# The top's stream takes in the engine's own, and the SLVT layouts, which
+# the last step of its routing may use.
 GDS_LAYOUTS_bpr_engine := $(call kit_list,kit_cell_gds)
-GDS_LAYOUTS_bpr_top    := $(GDS_LAYOUTS_bpr_engine) $(abspath $(BUILD)/bpr_engine/final.gds)
+GDS_LAYOUTS_bpr_top    := $(call kit_list,kit_cell_gds {L R SL}) $(abspath $(BUILD)/bpr_engine/final.gds)
 GDS_LEFS_bpr_engine    := $(call kit_list,kit_tech_lef) $(call kit_list,kit_cell_lef) $(call kit_list,kit_macro_lef bpr_engine)
-GDS_LEFS_bpr_top       := $(call kit_list,kit_tech_lef) $(call kit_list,kit_cell_lef) $(call kit_list,kit_macro_lef bpr_top) \
+GDS_LEFS_bpr_top       := $(call kit_list,kit_tech_lef) $(call kit_list,kit_cell_lef {L R SL}) $(call kit_list,kit_macro_lef bpr_top) \
                           $(abspath $(BUILD)/bpr_engine/bpr_engine.lef)
 
 # $(call gds_run,LEVEL)

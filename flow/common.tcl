@@ -108,6 +108,37 @@ proc flow_read_stage {stage {corners ""}} {
   global flow_build
   flow_read_liberty $corners
   read_db $flow_build/$stage.odb
+  if {[flow_holds_slvt]} {
+    flow_read_slvt $corners
+  }
+}
+
+# ---- SLVT -------------------------------------------------------------------
+
+# The repairs of the base's layout use LVT and RVT. The top's last step on
+# the routed wires may take SLVT, so a database that holds the SLVT layouts
+# also gets their timing views, and the repairs before it never see them.
+proc flow_slvt_library {} {
+  file rootname [file tail [kit_cell_lef {SL}]]
+}
+
+proc flow_holds_slvt {} {
+  expr {[[ord::get_db] findLib [flow_slvt_library]] ne "NULL"}
+}
+
+proc flow_read_slvt {{corners ""}} {
+  global flow_kit_corners flow_stage_corners
+  if {![flow_holds_slvt]} {
+    read_lef -library [kit_cell_lef {SL}]
+  }
+  if {$corners eq ""} {
+    set corners $flow_stage_corners
+  }
+  foreach corner $corners {
+    foreach file [kit_liberty [dict get $flow_kit_corners $corner] {SL}] {
+      read_liberty -corner $corner $file
+    }
+  }
 }
 
 # ---- constraints ------------------------------------------------------------
@@ -179,6 +210,126 @@ proc flow_save {stage} {
   global flow_build
   write_db  $flow_build/$stage.odb
   write_def $flow_build/$stage.def
+}
+
+# ---- threshold trim ---------------------------------------------------------
+
+# Each endpoint short of the setup target at SS gets threshold swaps on its
+# worst path, one cell at a time and the best first, while its own hold at
+# FF stays over the hold target, the design's worst hold does not fall below
+# it and the total negative slack does not grow. RVT buffers and cells that
+# must not be touched are left out.
+# A swap keeps the footprint and the wires, so nothing is placed or routed
+# again, and the SLVT views must be loaded first.
+proc flow_slack {pin side scene} {
+  with_output_to_variable text {
+    report_checks -to $pin -path_delay $side -scenes $scene -format end -digits 3
+  }
+  if {![regexp {(-?[0-9.]+) \((VIOLATED|MET)\)} $text -> slack]} {
+    error "trim: no $side slack at [get_full_name $pin] in:\n$text"
+  }
+  return $slack
+}
+
+proc flow_worst_figure {command pattern} {
+  with_output_to_variable text { {*}$command -digits 3 }
+  if {![regexp $pattern $text -> value]} {
+    error "trim: no figure from $command in:\n$text"
+  }
+  return $value
+}
+
+proc flow_path_cells {pin} {
+  with_output_to_variable text {
+    report_checks -to $pin -path_delay max -scenes ss -digits 3
+  }
+  set cells {}
+  set data 0
+  foreach line [split $text \n] {
+    if {[string match "*data arrival time*" $line]} {
+      break
+    }
+    if {[string match "*external delay*" $line] || [string match "*/CLK (*" $line]} {
+      set data 1
+    }
+    if {$data && [regexp {\s(\S+)/\S+ \((\S+)\)\s*$} $line -> inst master]} {
+      lappend cells $inst
+    }
+  }
+  lappend cells [get_full_name [get_cells -of_objects $pin]]
+  lsort -unique $cells
+}
+
+proc flow_flavours {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master -> stem flavour]} {
+    return {}
+  }
+  set found {}
+  foreach other {L R SL} {
+    set name ${stem}_ASAP7_75t_$other
+    if {$other eq $flavour || ([string match BUF* $stem] && $other eq "R")} {
+      continue
+    }
+    if {[get_lib_cells -quiet */$name] ne ""} {
+      lappend found $name
+    }
+  }
+  return $found
+}
+
+proc flow_threshold_trim {setup_target hold_target} {
+  set swaps 0
+  with_output_to_variable text {
+    report_checks -path_delay max -scenes ss -group_path_count 100 -slack_max $setup_target -format end -digits 3
+  }
+  set endpoints {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)/(\S+) \(\S+\)\s+\S+\s+\S+\s+-?[0-9.]+ \((VIOLATED|MET)\)} $line -> inst term]} {
+      lappend endpoints $inst/$term
+    }
+  }
+  puts "trim: [llength $endpoints] endpoints under $setup_target ps of setup at SS"
+  foreach name $endpoints {
+    set pin [get_pins $name]
+    while {1} {
+      set setup [flow_slack $pin max ss]
+      if {$setup >= $setup_target} {
+        break
+      }
+      set worst_hold [flow_worst_figure {report_worst_slack -min} {worst slack \S+ (-?[0-9.]+)}]
+      set tns        [flow_worst_figure {report_tns} {tns \S+ (-?[0-9.]+)}]
+      set best {}
+      foreach cell [flow_path_cells $pin] {
+        set inst   [get_cells $cell]
+        set master [get_property $inst ref_name]
+        if {[[[ord::get_db_block] findInst $cell] isDoNotTouch]} {
+          continue
+        }
+        foreach other [flow_flavours $master] {
+          replace_cell $inst [get_lib_cells */$other]
+          set new_setup [flow_slack $pin max ss]
+          set new_hold  [flow_slack $pin min ff]
+          set new_worst [flow_worst_figure {report_worst_slack -min} {worst slack \S+ (-?[0-9.]+)}]
+          set new_tns   [flow_worst_figure {report_tns} {tns \S+ (-?[0-9.]+)}]
+          replace_cell $inst [get_lib_cells */$master]
+          if {$new_setup > $setup && $new_hold >= $hold_target && $new_worst >= min($hold_target, $worst_hold)
+              && $new_tns >= $tns && ($best eq "" || $new_setup > [lindex $best 2])} {
+            set best [list $cell $other $new_setup $new_hold]
+          }
+        }
+      }
+      if {$best eq ""} {
+        puts "trim: $name left at $setup ps of setup, no swap helps"
+        break
+      }
+      lassign $best cell other new_setup new_hold
+      replace_cell [get_cells $cell] [get_lib_cells */$other]
+      incr swaps
+      puts "trim: $cell to $other, setup at $name $setup to $new_setup ps, hold $new_hold ps"
+    }
+  }
+  puts "trim: $swaps threshold swaps"
+  return $swaps
 }
 
 # ---- reports ----------------------------------------------------------------

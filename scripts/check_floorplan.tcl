@@ -68,7 +68,7 @@ if {$level eq "bpr_top"} {
 # ---- views ------------------------------------------------------------------
 
 read_lef -tech [kit_tech_lef]
-foreach file [concat [kit_cell_lef] [kit_macro_lef $level]] {
+foreach file [concat [kit_cell_lef {L R SL}] [kit_macro_lef $level]] {
   read_lef -library $file
 }
 if {$level eq "bpr_top"} {

@@ -53,9 +53,13 @@ set ::clock_tree_built 1
 flow_read_liberty
 if {[file extension $audit_db] eq ".def"} {
   flow_read_lef
+  read_lef -library [kit_cell_lef {SL}]
   read_def $audit_db
 } else {
   read_db $audit_db
+}
+if {[flow_holds_slvt]} {
+  flow_read_slvt
 }
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]

@@ -195,7 +195,22 @@ exec openroad -no_splash -no_init -exit flow/extract.tcl > $flow_build/${out}_ex
 read_spef $flow_build/$out.spef
 flow_constraints
 read_spef $flow_build/$out.spef
-flow_report $round [concat [list period_ps $clk_period router_drc $violations] [ct_figures clk] [ct_figures pclk]]
+
+# ---- threshold trim ---------------------------------------------------------
+
+# The repairs above price new cells on their global routes, and the hold
+# repair gives way to setup on the candidate port paths, which were left up
+# to 9 ps short at 714 ps. As in the base's routing, they are trimmed by
+# threshold swaps on the extracted wires, which keep every footprint and
+# wire, and the round is saved again. The trim keeps the base's hold margin,
+# so that it does not spend the hold that the round's own repair leaves.
+set trim_swaps [flow_threshold_trim $setup_margin [flow_setting hold_margin]]
+if {$trim_swaps > 0} {
+  flow_save $out
+  write_verilog $flow_build/$out.v
+}
+flow_report $round [concat [list period_ps $clk_period router_drc $violations threshold_swaps $trim_swaps] \
+  [ct_figures clk] [ct_figures pclk]]
 
 if {$violations > 0} {
   error "eco: $violations routing violations after $round, see $flow_build/route_check.rpt"

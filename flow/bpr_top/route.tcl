@@ -244,9 +244,22 @@ foreach pass {1 2 3} {
   route_detailed repair$pass $first
 }
 
+# ---- threshold trim ---------------------------------------------------------
+
+# The candidate port paths keep their hold buffers at FF and pay for them at
+# SS, and the repairs above leave them within a few ps of both checks, up to
+# 3.4 ps short of setup with 3 to 6 ps of hold in hand. They are trimmed by
+# threshold swaps on the routed wires, the only step of the base that takes
+# SLVT.
+write_def $flow_build/routed.def
+route_extract routed
+flow_read_slvt
+set trim_swaps [flow_threshold_trim [flow_setting route_setup_margin] [flow_setting hold_margin]]
+
 # ---- fill -------------------------------------------------------------------
 
-filler_placement $kit_fillers
+# SLVT cells from the trim need fillers of their own implant beside them.
+filler_placement [concat {*}[lmap flavour {L R SL} { list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }]]
 global_connect
 check_placement
 set violations [flow_check_routing]
@@ -260,4 +273,5 @@ flow_save final
 # ---- final parasitics -------------------------------------------------------
 
 route_extract final
-flow_report route [concat [list overflow $overflow antennas $antennas router_drc $violations] [ct_figures clk] [ct_figures pclk]]
+flow_report route [concat [list overflow $overflow antennas $antennas router_drc $violations threshold_swaps $trim_swaps] \
+  [ct_figures clk] [ct_figures pclk]]
