@@ -15,9 +15,8 @@ set_clock_uncertainty -hold  8.0   [get_clocks {clk pclk}]
 
 # ---- mode -------------------------------------------------------------------
 
-# scan_en is held high while the chains shift, which selects the scan input of
-# every flop and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its tree is timed at the port budget below
+# for setup and hold, together with the chains and the functional paths.
 
 # ---- drivers and loads ------------------------------------------------------
 
