@@ -16,7 +16,8 @@ set_clock_uncertainty -hold  8.0   [get_clocks {clk pclk}]
 # ---- mode -------------------------------------------------------------------
 
 # scan_en is left free, so that its tree is timed at the port budget below
-# for setup and hold, together with the chains and the functional paths.
+# for setup and hold, together with the chains and the functional paths. Its
+# branch to the flops and clock gates on pclk is a crossing (see below).
 
 # ---- drivers and loads ------------------------------------------------------
 
@@ -114,3 +115,8 @@ set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk]  -to 
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# scan_en carries its budget on clk, so the functional bound could never be
+# met on its paths to pclk. They are bounded to one shift period instead,
+# with no hold check like the other crossings.
+set_max_delay -ignore_clock_latency $shift_period -from [get_ports scan_en] -to [get_clocks pclk]
