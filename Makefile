@@ -142,15 +142,17 @@ bpr_engine-abstract: bpr_engine-route
 bpr_top-floorplan: bpr_engine-abstract
 
 # The top's own abstract, timing views and resolved constraints, for
-# hand-off: one session for each corner.
+# hand-off: one session for each corner, and one with the slow and the fast
+# corner for the resolved constraints of both modes.
 views_inputs  = $(BUILD)/$(1)/route.sha256 $(SDC_FILES_$(1)) $(FLOW_COMMON) flow/$(1)/abstract.tcl $(ENGINE_VIEWS) $(BUILD)/bpr_engine/bpr_engine_tt.lib
-views_outputs = bpr_top.lef bpr_top_ss.lib bpr_top_tt.lib bpr_top_ff.lib bpr_top_final.sdc
+views_outputs = bpr_top.lef bpr_top_ss.lib bpr_top_tt.lib bpr_top_ff.lib bpr_top_final.sdc bpr_top_final.shift.sdc
 
 top_view_run = VIEW_CORNER=$(1) $(call layout_run,bpr_top,views_$(1),flow/bpr_top/abstract.tcl)
 
 .PHONY: bpr_top-views
 bpr_top-views: bpr_top-route
-	$(call stage,bpr_top,views,$(call top_view_run,ss) && $(call top_view_run,tt) && $(call top_view_run,ff))
+	$(call stage,bpr_top,views,$(call top_view_run,ss) && $(call top_view_run,tt) && $(call top_view_run,ff) && \
+	  $(call top_view_run,constraints))
 
 # ---- checks -----------------------------------------------------------------
 
@@ -352,15 +354,21 @@ $(foreach level,$(LEVELS),$(level)-slvt): %-slvt:
 
 # Times the routed top with each engine as its own netlist and parasitics,
 # in both modes at SS and FF, and writes build/flat_timing.txt. It reads what
-# exists and builds nothing. The FLAT_ variables take another layout, and
-# NETLIST and ENGINE_NETLIST replace the netlists written from it. Negative
-# slack fails unless signoff/pending lists it under a flat_timing/ key.
-FLAT_DIR          = $(BUILD)/flat_timing
-FLAT_TOP_DEF     ?= $(BUILD)/bpr_top/final.def
-FLAT_TOP_SPEF    ?= $(BUILD)/bpr_top/final.spef
-FLAT_ENGINE_DEF  ?= $(BUILD)/bpr_engine/final.def
-FLAT_ENGINE_SPEF ?= $(BUILD)/bpr_engine/final.spef
-FLAT_PENDING     ?= signoff/pending
+# exists and builds nothing. Register paths are judged with the constraints
+# as read flat. Port paths are judged against the reference of the top's
+# resolved hand-off constraints of each mode (from bpr_top-views), and input
+# hold and output setup with the constraints as read flat too. The FLAT_
+# variables take another layout, and NETLIST and ENGINE_NETLIST replace the
+# netlists written from it. Negative slack fails unless signoff/pending
+# lists it under a flat_timing/ key.
+FLAT_DIR                = $(BUILD)/flat_timing
+FLAT_TOP_DEF           ?= $(BUILD)/bpr_top/final.def
+FLAT_TOP_SPEF          ?= $(BUILD)/bpr_top/final.spef
+FLAT_ENGINE_DEF        ?= $(BUILD)/bpr_engine/final.def
+FLAT_ENGINE_SPEF       ?= $(BUILD)/bpr_engine/final.spef
+FLAT_HANDOFF_SDC       ?= $(BUILD)/bpr_top/bpr_top_final.sdc
+FLAT_HANDOFF_SHIFT_SDC ?= $(BUILD)/bpr_top/bpr_top_final.shift.sdc
+FLAT_PENDING           ?= signoff/pending
 
 flat_netlist        = $(or $(NETLIST),$(FLAT_DIR)/bpr_top.v)
 flat_engine_netlist = $(or $(ENGINE_NETLIST),$(FLAT_DIR)/bpr_engine.v)
@@ -370,13 +378,17 @@ flat-timing:
 	@rm -rf $(BUILD)/flat_timing.txt $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
 	$(if $(NETLIST),,$(call need_file,$(FLAT_TOP_DEF)))
 	$(if $(ENGINE_NETLIST),,$(call need_file,$(FLAT_ENGINE_DEF)))
+	$(call need_file,$(FLAT_HANDOFF_SDC))
+	$(call need_file,$(FLAT_HANDOFF_SHIFT_SDC))
 	$(if $(NETLIST),,$(call write_netlist,bpr_top,$(FLAT_TOP_DEF),$(call flat_netlist)))
 	$(if $(ENGINE_NETLIST),,$(call write_netlist,bpr_engine,$(FLAT_ENGINE_DEF),$(call flat_engine_netlist)))
 	FLAT_TOP_NETLIST=$(call flat_netlist) FLAT_ENGINE_NETLIST=$(call flat_engine_netlist) \
 	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_ENGINE_SPEF=$(FLAT_ENGINE_SPEF) FLAT_PENDING=$(FLAT_PENDING) \
+	FLAT_HANDOFF_SDC=$(FLAT_HANDOFF_SDC) FLAT_HANDOFF_SHIFT_SDC=$(FLAT_HANDOFF_SHIFT_SDC) \
 	FLAT_RESULT=$(BUILD)/flat_timing.txt FLAT_REPORT_DIR=$(FLAT_DIR) \
 	$(LAYOUT) -exit -no_init -threads $(THREADS) scripts/flat_timing.tcl > $(FLAT_DIR)/flat_timing.log 2>&1; status=$$?; \
-	  sed -n '/^mode /,/^$$/p' $(BUILD)/flat_timing.txt; grep -E '^(error|failure|result) ' $(BUILD)/flat_timing.txt || \
+	  awk '/^mode .* result$$/ { table = 1 } /^$$/ { table = 0 } table' $(BUILD)/flat_timing.txt; \
+	  grep -E '^(error|failure|result) ' $(BUILD)/flat_timing.txt || \
 	  tail -n 12 $(FLAT_DIR)/flat_timing.log; \
 	  if [ $$status -ne 0 ] || grep -q '^\[ERROR' $(FLAT_DIR)/flat_timing.log; then \
 	    echo "flat timing failed, see $(FLAT_DIR)/flat_timing.log"; exit 1; fi
@@ -536,8 +548,8 @@ $(foreach level,$(LEVELS),$(level)-audit): %-audit:
 # checksums, one folder per revision: base (741 ps) and bin714 (the ECO
 # revision at 714 ps). Each holds, for the top and the engine, the GDS, the
 # abstract, a timing view for each corner, the netlist and the parasitics;
-# the top's resolved constraints of the functional mode; and in sdc/ the
-# constraints of both modes and levels as the flow reads them (the bin's at
+# the top's resolved constraints of both modes; and in sdc/ the constraints
+# of both modes and levels as the flow reads them (the bin's at
 # clk_period = 714).
 HANDOFF_DIR = $(BUILD)/handoff
 
@@ -551,6 +563,7 @@ define handoff_revision
 	cp $(2)/bpr_top.lef $(2)/bpr_top_ss.lib $(2)/bpr_top_tt.lib $(2)/bpr_top_ff.lib $(1)/
 	cp $(3)/bpr_engine.lef $(3)/bpr_engine_ss.lib $(3)/bpr_engine_tt.lib $(3)/bpr_engine_ff.lib $(1)/
 	cp $(2)/bpr_top_final.sdc $(1)/bpr_top.func.sdc
+	cp $(2)/bpr_top_final.shift.sdc $(1)/bpr_top.shift.sdc
 	cp $(2)/final.spef $(1)/bpr_top.spef
 	cp $(3)/final.spef $(1)/bpr_engine.spef
 	cp constraints/bpr_top.sdc constraints/bpr_top.shift.sdc constraints/bpr_engine.sdc \
@@ -647,7 +660,7 @@ eco_engine_dir_bpr_top    = $(BUILD)/bpr_engine_eco
 
 eco_round_after_bpr_top = bpr_engine-eco-views
 eco_round_extra_bpr_top = $(BUILD)/bpr_engine_eco/eco_views.sha256 flow/extract.tcl
-eco_views_extra_bpr_top = $(BUILD)/bpr_engine_eco/eco_views.sha256
+eco_views_extra_bpr_top = $(BUILD)/bpr_engine_eco/eco_views.sha256 flow/bpr_top/abstract.tcl
 eco_gds_after_bpr_top   = bpr_engine-eco-gds
 eco_gds_extra_bpr_top   = $(BUILD)/bpr_engine_eco/eco_gds.sha256
 
@@ -688,19 +701,24 @@ endef
 $(foreach level,$(ECO_LEVELS),$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(level),$(round)))))
 
 # The abstract and a timing view for each corner of the last round, one
-# session each, as for the base. The top's slow session also writes the
-# resolved constraints.
+# session each, as for the base, and for the top the resolved constraints of
+# both modes at 714 ps, from the base's view script in a session of its own.
 eco_views_inputs  = $(call eco_dir,$(eco_level))/eco_round$(eco_last).sha256 $(SDC_FILES_$(eco_level)) $(FLOW_COMMON) \
                     flow/clock_tree.tcl flow/$(eco_level)/eco.tcl $(eco_views_extra_$(eco_level))
 eco_views_outputs = $(eco_level).lef $(eco_level)_ss.lib $(eco_level)_tt.lib $(eco_level)_ff.lib \
-                    $(if $(filter bpr_top,$(eco_level)),bpr_top_final.sdc)
+                    $(if $(filter bpr_top,$(eco_level)),bpr_top_final.sdc bpr_top_final.shift.sdc)
 
 # $(call eco_view_run,LEVEL,CORNER)
 eco_view_run = $(call eco_run,$(1),eco_views_$(2),ECO_START=$(call eco_dir,$(1))/final ECO_VIEW_CORNER=$(2))
 
+eco_views_constraints_bpr_top = && LEVEL=bpr_top BUILD_DIR=$(call eco_dir,bpr_top) ENGINE_BUILD_DIR=$(eco_engine_dir_bpr_top) \
+  FLOW_HOOKS=tools/layout_hooks.tcl VIEW_CORNER=constraints VIEW_PERIOD=714.0 $(LAYOUT) -exit -no_init -threads $(ECO_THREADS) \
+  flow/bpr_top/abstract.tcl > $(call eco_dir,bpr_top)/eco_views_constraints.log 2>&1
+
 .PHONY: $(foreach level,$(ECO_LEVELS),$(level)-eco-views)
 $(foreach level,$(ECO_LEVELS),$(level)-eco-views): %-eco-views: %-eco-round$(eco_last)
-	$(call stage,$*_eco,eco_views,$(call eco_view_run,$*,ss) && $(call eco_view_run,$*,tt) && $(call eco_view_run,$*,ff))
+	$(call stage,$*_eco,eco_views,$(call eco_view_run,$*,ss) && $(call eco_view_run,$*,tt) && $(call eco_view_run,$*,ff) \
+	  $(eco_views_constraints_$*))
 
 bpr_top-eco-views: bpr_engine-eco-views
 

@@ -145,7 +145,9 @@ port drivers.
    ``bpr_top.spef``               extracted parasitics of the top
    ``bpr_engine.spef``            extracted parasitics of the engine
    ``bpr_top.func.sdc``           functional-mode constraints as resolved after
-                                  the clock trees (port delays as numbers)
+                                  the clock trees (port delays from one
+                                  register's clock pin)
+   ``bpr_top.shift.sdc``          shift-mode constraints, resolved likewise
    ``sdc/``                       the constraints of both modes and levels as
                                   the flow reads them, with ``period.sdc``
                                   setting ``clk_period`` for the revision
@@ -153,8 +155,9 @@ port drivers.
 
 The files in ``sdc/`` place the port budgets with ``at_mean_arrival``, a
 procedure of the sign-off command's helper, which the chip's own timing
-must provide or replace by the resolved numbers; only the functional mode's
-are given resolved. The views carry the open items that the README lists.
+must provide or replace by the resolved files. In those, the port delays of
+each mode count from the clock pin of the register that lies nearest the
+registers' mean arrival at both SS and FF, as in sign-off. The views carry the open items that the README lists.
 Paths through the window and region SRAMs rest on their typical-only views
 and are estimates.
 

@@ -4,8 +4,8 @@
 # ----------------------------------------------------------------------------
 
 # Inputs come from the environment: FLAT_TOP_NETLIST, FLAT_ENGINE_NETLIST,
-# FLAT_TOP_SPEF, FLAT_ENGINE_SPEF, FLAT_PENDING, FLAT_RESULT and
-# FLAT_REPORT_DIR.
+# FLAT_TOP_SPEF, FLAT_ENGINE_SPEF, FLAT_HANDOFF_SDC, FLAT_HANDOFF_SHIFT_SDC,
+# FLAT_PENDING, FLAT_RESULT and FLAT_REPORT_DIR.
 
 source flow/kit.tcl
 
@@ -17,6 +17,7 @@ set flat_top     bpr_top
 set flat_engine  bpr_engine
 set flat_engines {u_engine0 u_engine1 u_engine2 u_engine3}
 set flat_modes   {func constraints/bpr_top.sdc shift constraints/bpr_top.shift.sdc}
+set flat_handoff {func FLAT_HANDOFF_SDC shift FLAT_HANDOFF_SHIFT_SDC}
 set flat_corners {ss SS ff FF}
 set flat_paths   5
 set flat_clock   clk
@@ -105,7 +106,7 @@ proc flat_worst {paths} {
 # ---- inputs -----------------------------------------------------------------
 
 proc flat_inputs {} {
-  global flat_top flat_engine
+  global flat_top flat_engine flat_handoff
   set inputs [dict create]
   foreach {name key} {FLAT_TOP_NETLIST top_netlist FLAT_ENGINE_NETLIST engine_netlist FLAT_TOP_SPEF top_spef
                       FLAT_ENGINE_SPEF engine_spef FLAT_PENDING pending} {
@@ -121,7 +122,29 @@ proc flat_inputs {} {
       error "[dict get $inputs $key] describes '$found', not $design"
     }
   }
+  foreach {mode name} $flat_handoff {
+    set file [flat_env $name]
+    if {![file isfile $file]} {
+      error "$name names $file, which is missing"
+    }
+    if {![llength [flat_reference_pins $file]]} {
+      error "$file gives no port delay a reference pin, so it is not resolved after the clock tree"
+    }
+    dict set inputs handoff_$mode $file
+  }
   return $inputs
+}
+
+# Register pins that the port delays of a resolved constraint file count from.
+proc flat_reference_pins {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set pins {}
+  foreach {match braced bare} [regexp -all -inline {\-reference_pin\s+\[get_pins\s+(?:\{([^\}]*)\}|([^\s\]]+))\]} $text] {
+    lappend pins [expr {$braced ne "" ? $braced : $bare}]
+  }
+  lsort -unique $pins
 }
 
 # ---- design -----------------------------------------------------------------
@@ -186,16 +209,17 @@ proc flat_link {} {
   return $leaves
 }
 
-# Reads the top's parasitics and the engine's once for each instance, and
-# fails where a driver with a load is left without them. Drivers of nets with
-# no load have nothing to annotate.
-proc flat_parasitics {inputs} {
+proc flat_read_parasitics {inputs} {
   global flat_engines
   read_spef [dict get $inputs top_spef]
   foreach engine $flat_engines {
     read_spef -path $engine [dict get $inputs engine_spef]
   }
+}
 
+# Drivers with a load but without parasitics, and those only partly
+# annotated. Drivers of nets with no load have nothing to annotate.
+proc flat_annotation {} {
   with_output_to_variable text { report_parasitic_annotation -report_unannotated }
   if {![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
     error "no count of partly annotated drivers in:\n$text"
@@ -237,12 +261,6 @@ proc flat_parasitics {inputs} {
   list [llength $unannotated] $partial $unloaded [lrange $unannotated 0 9]
 }
 
-# Port budgets count from the registers' mean clock arrival, which the
-# constraints take over the registers in the design that is read. Flat, that
-# mean takes in the engines' registers too, and it lies 15 to 18 ps after
-# the top's own, against which the top is signed off and handed over. Port
-# paths are therefore put in groups of their own, reported apart from the
-# register paths and not judged here: the top's sign-off judges them.
 proc flat_constraints {sdc} {
   global flat_engine flat_macro_early flat_macro_late
   set ::clock_tree_built 1
@@ -255,6 +273,25 @@ proc flat_constraints {sdc} {
     set_timing_derate -early $flat_macro_early -cell_delay $cells
     set_timing_derate -late  $flat_macro_late  -cell_delay $cells
   }
+}
+
+# Links, annotates and constrains the design afresh for one mode and one set
+# of constraints. The constraints choose their register reference on the
+# wires read before them.
+proc flat_prepare {inputs mode reference sdc} {
+  global flat_facts flat_failures
+  dict set flat_facts leaves [flat_link]
+  flat_read_parasitics $inputs
+  flat_constraints $sdc
+
+  lassign [flat_annotation] unannotated partial unloaded examples
+  dict set flat_facts parasitics "$unannotated loaded drivers unannotated, $partial partly annotated,\
+    $unloaded drivers without load left out"
+  if {$unannotated || $partial} {
+    lappend flat_failures "$mode, $reference constraints: $unannotated loaded drivers without parasitics and\
+      $partial only partly annotated ([join $examples {, }])"
+  }
+  puts "flat_timing: $mode linked, annotated and constrained by $sdc at [flat_seconds] s"
 }
 
 # ---- figures ----------------------------------------------------------------
@@ -318,11 +355,14 @@ proc flat_clock_arrivals {} {
 
 # ---- run --------------------------------------------------------------------
 
-set flat_rows     {}
-set flat_crossing {}
+set flat_rows       {}
+set flat_port_rows  {}
+set flat_crossing   {}
 set flat_port_paths {}
-set flat_failures {}
-set flat_facts    [dict create]
+set flat_failures   {}
+set flat_pending    {}
+set flat_covered    [dict create]
+set flat_facts      [dict create]
 
 # The path groups of register paths, judged, and of port paths. The timer
 # makes a group for each clock and for asynchronous checks as it searches.
@@ -343,32 +383,107 @@ proc flat_groups {side corner} {
   list $judged $ports
 }
 
+# A negative worst slack fails its item unless a pending row covers it.
+proc flat_judge {item worst} {
+  global flat_pending flat_covered flat_failures
+  if {$worst >= 0.0} {
+    return PASS
+  }
+  set result FAIL
+  foreach {key reason} $flat_pending {
+    if {[string match $key $item]} {
+      set result "pending ($key)"
+      dict set flat_covered $key 1
+    }
+  }
+  if {$result eq "FAIL"} {
+    lappend flat_failures "$item: worst slack [flat_ps $worst] ps"
+  }
+  return $result
+}
+
+# Port paths of the given checks and directions, judged against the
+# reference of the constraints read. Items are named
+# flat_timing/DIRECTION_CHECK/MODE/CORNER/REFERENCE.
+proc flat_port_checks {mode reference checks} {
+  global flat_corners flat_paths flat_port_rows flat_port_paths
+  foreach {check ports} $checks {
+    set side  [dict get {setup max hold min} $check]
+    set group [dict get {inputs input_ports outputs output_ports} $ports]
+    foreach corner [dict keys $flat_corners] {
+      # groups formed and checked
+      flat_groups $side $corner
+      set paths [flat_summary -path_group $group -path_delay $side -scenes $corner -group_path_count $flat_paths]
+      if {![llength $paths]} {
+        error "$mode $corner $check: no path of the $ports with the $reference constraints"
+      }
+      set failing [flat_summary -path_group $group -path_delay $side -scenes $corner -slack_max 0.0 \
+                     -group_path_count 1000000 -endpoint_path_count 1]
+      set worst [lindex $paths 0 0]
+      set item flat_timing/[string trimright $ports s]_$check/$mode/$corner/$reference
+      lappend flat_port_rows [list $mode $corner $check $ports $reference [flat_ps $worst] [llength $failing] \
+                                [flat_judge $item $worst]]
+      foreach path $paths {
+        lappend flat_port_paths [concat [list $mode $corner $check $ports $reference] $path]
+      }
+    }
+  }
+}
+
+proc flat_port_report {file checks} {
+  global flat_corners flat_paths
+  set channel [open $file w]
+  close $channel
+  foreach {check ports} $checks {
+    set side  [dict get {setup max hold min} $check]
+    set group [dict get {inputs input_ports outputs output_ports} $ports]
+    foreach corner [dict keys $flat_corners] {
+      report_checks -path_group $group -path_delay $side -scenes $corner -group_path_count $flat_paths \
+        -fields {slew cap fanout} -digits 1 >> $file
+    }
+  }
+}
+
+# Clock arrival at each reference pin, midway between early and late.
+proc flat_reference_arrivals {pins} {
+  global flat_corners
+  set arrivals {}
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "reference pin $name of the hand-off constraints is not in the flat design"
+    }
+    set times {}
+    foreach corner [dict keys $flat_corners] {
+      with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+      if {![regexp {\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> clock early late]} {
+        error "no rising clock arrival at $name in:\n$text"
+      }
+      lappend times [expr {($early + $late) / 2.0}]
+    }
+    lappend arrivals [concat [list $clock $name] $times]
+  }
+  return $arrivals
+}
+
 proc flat_run {} {
-  global flat_modes flat_corners flat_paths flat_rows flat_crossing flat_port_paths flat_failures flat_facts
+  global flat_modes flat_corners flat_paths flat_rows flat_crossing flat_facts flat_pending flat_covered flat_failures
 
   set inputs [flat_inputs]
   dict set flat_facts inputs $inputs
-  set covered [dict create]
-  set pending [flat_pending_rows [dict get $inputs pending]]
+  set flat_pending [flat_pending_rows [dict get $inputs pending]]
   flat_read_views $inputs
 
   foreach {mode sdc} $flat_modes {
-    dict set flat_facts leaves [flat_link]
-    lassign [flat_parasitics $inputs] unannotated partial unloaded examples
-    dict set flat_facts parasitics "$unannotated loaded drivers unannotated, $partial partly annotated,\
-      $unloaded drivers without load left out"
-    if {$unannotated || $partial} {
-      lappend flat_failures "$mode: $unannotated loaded drivers without parasitics and $partial only partly annotated\
-        ([join $examples {, }])"
-    }
-    flat_constraints $sdc
-    puts "flat_timing: $mode linked, annotated and constrained at [flat_seconds] s"
+    set report_dir [flat_env FLAT_REPORT_DIR]
 
+    # register paths, input hold and output setup, as read flat
+    flat_prepare $inputs $mode flat $sdc
     set boundary [flat_boundary_pins]
     set registers [flat_engine_registers]
     foreach {check side} {setup max hold min} {
       foreach corner [dict keys $flat_corners] {
-        lassign [flat_groups $side $corner] judged ports
+        set judged [lindex [flat_groups $side $corner] 0]
         set failing [flat_summary -path_group $judged -path_delay $side -scenes $corner -slack_max 0.0 \
                        -group_path_count 1000000 -endpoint_path_count 1]
         set tns 0.0
@@ -379,56 +494,49 @@ proc flat_run {} {
         if {$worst eq ""} {
           error "$mode $corner $check: no register path found"
         }
-        set port_paths [flat_summary -path_group $ports -path_delay $side -scenes $corner -group_path_count $flat_paths]
-        foreach path [lrange $port_paths 0 [expr {$flat_paths - 1}]] {
-          lappend flat_port_paths [concat [list $mode $corner $check] $path]
-        }
         set crossing [flat_summary -through $boundary -path_delay $side -scenes $corner -group_path_count $flat_paths]
         set inside [flat_summary -from $registers -to $registers -path_delay $side -scenes $corner -group_path_count 1]
-        set item flat_timing/$check/$mode/$corner
-
-        set result PASS
-        if {$worst < 0.0} {
-          set result FAIL
-          foreach {key reason} $pending {
-            if {[string match $key $item]} {
-              set result "pending ($key)"
-              dict set covered $key 1
-            }
-          }
-          if {$result eq "FAIL"} {
-            lappend flat_failures "$item: worst slack [flat_ps $worst] ps"
-          }
-        }
+        set result [flat_judge flat_timing/$check/$mode/$corner $worst]
         lappend flat_rows [list $mode $corner $check [flat_ps [expr {min(0.0, $worst)}]] [flat_ps $tns] [flat_ps $worst] \
-                             [flat_worst $crossing] [flat_worst $inside] [flat_worst $port_paths] $result]
+                             [flat_worst $crossing] [flat_worst $inside] $result]
         foreach path [lrange $crossing 0 [expr {$flat_paths - 1}]] {
           lappend flat_crossing [concat [list $mode $corner $check] $path]
         }
       }
     }
+    flat_port_checks $mode flat {hold inputs setup outputs}
 
-    set paths_file [file join [flat_env FLAT_REPORT_DIR] paths_$mode.txt]
+    set paths_file [file join $report_dir paths_$mode.txt]
     report_checks -through $boundary -path_delay max -scenes ss -group_path_count $flat_paths -fields {slew cap fanout} \
       -digits 1 > $paths_file
     report_checks -through $boundary -path_delay min -scenes ff -group_path_count $flat_paths -fields {slew cap fanout} \
       -digits 1 >> $paths_file
     set register_groups [lindex [flat_groups max ss] 0]
-    set register_file [file join [flat_env FLAT_REPORT_DIR] register_paths_$mode.txt]
+    set register_file [file join $report_dir register_paths_$mode.txt]
     report_checks -path_group $register_groups -path_delay max -scenes ss -group_path_count $flat_paths -sort_by_slack \
       -fields {slew cap fanout} -digits 1 > $register_file
     report_checks -path_group [lindex [flat_groups min ff] 0] -path_delay min -scenes ff -group_path_count $flat_paths -sort_by_slack \
       -fields {slew cap fanout} -digits 1 >> $register_file
+    flat_port_report [file join $report_dir port_paths_${mode}_flat.txt] {hold inputs setup outputs}
 
     # The tree is the same in both modes, so its arrivals are taken once.
     if {$mode eq "func"} {
       dict set flat_facts arrivals [flat_clock_arrivals]
     }
-    puts "flat_timing: $mode timed at [flat_seconds] s"
+    puts "flat_timing: $mode timed as read flat at [flat_seconds] s"
+
+    # every port path against the hand-off reference
+    set handoff [dict get $inputs handoff_$mode]
+    flat_prepare $inputs $mode handoff $handoff
+    dict set flat_facts references $mode [flat_reference_arrivals [flat_reference_pins $handoff]]
+    set checks {setup inputs hold inputs setup outputs hold outputs}
+    flat_port_checks $mode handoff $checks
+    flat_port_report [file join $report_dir port_paths_${mode}_handoff.txt] $checks
+    puts "flat_timing: $mode timed against the hand-off reference at [flat_seconds] s"
   }
 
-  foreach {key reason} $pending {
-    if {![dict exists $covered $key]} {
+  foreach {key reason} $flat_pending {
+    if {![dict exists $flat_covered $key]} {
       lappend flat_failures "pending row $key covers no failing item, so it must be removed"
     }
   }
@@ -437,7 +545,8 @@ proc flat_run {} {
 # ---- result -----------------------------------------------------------------
 
 proc flat_write {message} {
-  global flat_rows flat_crossing flat_port_paths flat_failures flat_facts flat_engines flat_corners flat_clock flat_plan_ps flat_top
+  global flat_rows flat_port_rows flat_crossing flat_port_paths flat_failures flat_facts flat_engines flat_corners flat_clock \
+    flat_plan_ps flat_top flat_paths
 
   set result [open [flat_env FLAT_RESULT] w]
   puts $result "design       $flat_top with [llength $flat_engines] engines as netlists ([join $flat_engines {, }])"
@@ -445,6 +554,11 @@ proc flat_write {message} {
     set inputs [dict get $flat_facts inputs]
     puts $result "top          [dict get $inputs top_netlist], [dict get $inputs top_spef]"
     puts $result "engine       [dict get $inputs engine_netlist], [dict get $inputs engine_spef]"
+    foreach mode {func shift} {
+      if {[dict exists $inputs handoff_$mode]} {
+        puts $result [format "%-12s %s" "hand-off" "$mode mode: [dict get $inputs handoff_$mode]"]
+      }
+    }
   }
   if {[dict exists $flat_facts leaves]} {
     puts $result "cells        [dict get $flat_facts leaves] with a timing view"
@@ -456,19 +570,46 @@ proc flat_write {message} {
 
   if {[llength $flat_rows]} {
     puts $result ""
-    puts $result "Slack is in ps. Worst, WNS and TNS are those of the register paths, which are judged. Crossing paths"
-    puts $result "pass an engine's boundary, inside paths run between registers of one engine, and port paths start or"
-    puts $result "end at a port: they count from the mean clock arrival of both levels' registers and are not judged."
+    puts $result "Slack is in ps. Worst, WNS and TNS are those of the register paths, which are judged with the constraints"
+    puts $result "as read flat. Crossing paths pass an engine's boundary, and inside paths run between registers of one"
+    puts $result "engine. Both are shown as read flat and judged among the register or port paths."
     puts $result ""
-    puts $result [format "%-6s %-6s %-5s %8s %10s %8s %9s %7s %7s  %s" mode corner check wns tns worst crossing inside ports result]
+    puts $result [format "%-6s %-6s %-5s %8s %10s %8s %9s %7s  %s" mode corner check wns tns worst crossing inside result]
     foreach row $flat_rows {
-      puts $result [format "%-6s %-6s %-5s %8s %10s %8s %9s %7s %7s  %s" {*}$row]
+      puts $result [format "%-6s %-6s %-5s %8s %10s %8s %9s %7s  %s" {*}$row]
+    }
+  }
+
+  if {[llength $flat_port_rows]} {
+    puts $result ""
+    puts $result "Port paths start or end at a port, and every one is judged. Against the hand-off reference, the register"
+    puts $result "pin that the top's resolved constraints of the mode name, all four checks are judged. Input hold and"
+    puts $result "output setup are also judged with the constraints as read flat, whose reference lies near the mean"
+    puts $result "arrival of both levels' registers. Failing counts endpoints with negative slack."
+    puts $result ""
+    puts $result [format "%-6s %-6s %-5s %-7s %-9s %8s %8s  %s" mode corner check ports reference worst failing result]
+    foreach row $flat_port_rows {
+      puts $result [format "%-6s %-6s %-5s %-7s %-9s %8s %8s  %s" {*}$row]
+    }
+  }
+
+  if {[dict exists $flat_facts references]} {
+    puts $result ""
+    puts $result "Reference pins of the hand-off constraints, with their clock arrival here in ps, midway between early"
+    puts $result "and late:"
+    puts $result ""
+    puts $result [format "%-6s %-6s %8s %8s  %s" mode clock {*}[dict keys $flat_corners] pin]
+    dict for {mode pins} [dict get $flat_facts references] {
+      foreach pin $pins {
+        lassign $pin clock name
+        puts $result [format "%-6s %-6s %8.1f %8.1f  %s" $mode $clock {*}[lrange $pin 2 end] $name]
+      }
     }
   }
 
   if {[llength $flat_crossing]} {
     puts $result ""
-    puts $result "Worst paths across the engine boundary, $::flat_paths for each mode, corner and check:"
+    puts $result "Worst paths across the engine boundary, $flat_paths for each mode, corner and check:"
     puts $result ""
     puts $result [format "%-6s %-6s %-5s %8s  %-48s %s" mode corner check slack startpoint endpoint]
     foreach path $flat_crossing {
@@ -479,12 +620,13 @@ proc flat_write {message} {
 
   if {[llength $flat_port_paths]} {
     puts $result ""
-    puts $result "Worst port paths, $::flat_paths for each mode, corner and check (reported, not judged):"
+    puts $result "Worst port paths, $flat_paths for each row of the port table:"
     puts $result ""
-    puts $result [format "%-6s %-6s %-5s %8s  %-48s %s" mode corner check slack startpoint endpoint]
+    puts $result [format "%-6s %-6s %-5s %-7s %-9s %8s  %-48s %s" mode corner check ports reference slack startpoint endpoint]
     foreach path $flat_port_paths {
-      lassign $path mode corner check slack from to
-      puts $result [format "%-6s %-6s %-5s %8s  %-48s %s" $mode $corner $check [flat_ps $slack] $from $to]
+      lassign $path mode corner check ports reference slack from to
+      puts $result [format "%-6s %-6s %-5s %-7s %-9s %8s  %-48s %s" $mode $corner $check $ports $reference [flat_ps $slack] \
+                      $from $to]
     }
   }
 
@@ -492,8 +634,8 @@ proc flat_write {message} {
     set arrivals [dict get $flat_facts arrivals]
     puts $result ""
     puts $result "Arrival of $flat_clock at the registers in ps, midway between early and late. The gap is a group's mean less"
-    puts $result "the top's. Port budgets here count from the mean of both levels, so their gap is how far the port paths"
-    puts $result "move against the top's own timing."
+    puts $result "the top's. The constraints as read flat count the port budgets from near the mean of both levels, and"
+    puts $result "the hand-off constraints from near the top's own."
     puts $result ""
     puts $result [format "%-6s %-10s %9s %8s %8s %8s %8s %8s" corner group registers mean min max spread gap]
     foreach corner [dict keys $flat_corners] {

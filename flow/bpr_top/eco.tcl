@@ -63,15 +63,12 @@ read_spef $start.spef
 # ---- views ------------------------------------------------------------------
 
 # Each corner's timing view is written in a session of its own, as for the
-# base. The abstract and the resolved constraints come with the slow one,
-# and the constraints keep the port drivers.
+# base, and the abstract comes with the slow one. The resolved constraints
+# come from the base's view script, in a session of their own.
 if {$view_corner ne ""} {
   write_timing_model -corner $view_corner -library_name bpr_top_$view_corner $flow_build/bpr_top_$view_corner.lib
   if {$view_corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $flow_build/bpr_top.lef
-    set port_drivers 1
-    flow_constraints
-    write_sdc -no_timestamp $flow_build/bpr_top_final.sdc
   }
   exit
 }
