@@ -33,6 +33,11 @@ set setting(engine_straps.offset)         9.423
 set setting(bpr_top.utilization)          0.62
 set setting(bpr_top.aspect)               1.5
 set setting(bpr_top.margin)               2.16
+
+# The top's core as the 62% starting utilization sized it at the RTL
+# freeze, in sites and rows (382.05 x 573.21 um, a die of 386.37 x
+# 577.53 um). The outline is frozen, so later RTL changes keep it.
+set setting(bpr_top.core_sites)           {7075 2123}
 set setting(bpr_top.keepout)              2.0
 set setting(bpr_top.channel)              12.0
 set setting(bpr_top.south_band)           40.0

@@ -18,16 +18,32 @@ flow_dont_use
 
 # ---- outline ----------------------------------------------------------------
 
-# The core holds the cells, counted as their scan twins, the eight macros and
-# the four engines at 62% utilization, 1.5 times as tall as it is wide.
+# The core was sized to hold the cells, counted as their scan twins, the
+# eight macros and the four engines at 62% utilization, 1.5 times as tall as
+# it is wide.
 set utilization [flow_setting utilization]
 set aspect      [flow_setting aspect]
 set margin      [flow_setting margin]
 
 set cell_area  [fp_cell_area_with_scan]
 set macro_area [fp_macro_area]
-lassign [fp_core_size [expr {($cell_area + $macro_area) / $utilization}] $aspect] core_width core_height
-puts [format "floorplan: cells %.0f um2, macros and engines %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+lassign [fp_core_size [expr {($cell_area + $macro_area) / $utilization}] $aspect] sized_width sized_height
+puts [format "floorplan: cells %.0f um2, macros and engines %.0f um2, sized core %.2f x %.2f um" $cell_area $macro_area \
+  $sized_width $sized_height]
+
+# The outline stays the frozen one. It must still hold the cells within a
+# point of the planned utilization.
+lassign [fp_site] site_width row_height
+lassign [flow_setting core_sites] core_sites core_rows
+set core_width  [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+set frozen_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: frozen core %.2f x %.2f um, utilization %.1f%%" $core_width $core_height \
+  [expr {100.0 * $frozen_utilization}]]
+if {$frozen_utilization > $utilization + 0.01} {
+  error "floorplan: the frozen core holds the cells at [format %.1f [expr {100.0 * $frozen_utilization}]]%,\
+    over a point above the planned [format %.0f [expr {100.0 * $utilization}]]%"
+}
 
 initialize_floorplan -site $kit_site \
   -die_area  [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
