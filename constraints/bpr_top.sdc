@@ -113,16 +113,17 @@ set_output_delay {*}$pclk_outside -min 0.0         [get_ports {scan_out[36]}]
 # The chains carry data only while scan_en is high, which functional mode
 # never has.
 if {[info exists flow_scan_en_free] && $flow_scan_en_free && [info exists flow_scan_in_hold] && $flow_scan_in_hold} {
-  # A flow step that sets flow_scan_in_hold keeps the scan inputs' hold, which
-  # shift mode checks at the same clock arrivals.
+  # A flow step that sets flow_scan_in_hold keeps the scan ports' hold, which
+  # shift mode checks at the same clock arrivals. A chain can end on an
+  # early-clocked candidate port register, whose output reached scan_out
+  # 6 ps short of hold at FF with no repair.
   set_false_path -setup -from [get_ports {scan_in[*]}]
+  set_false_path -setup -to   [get_ports {scan_out[*]}]
 } else {
-  # The scan inputs are not timed at functional speed.
+  # The scan ports are not timed at functional speed.
   set_false_path -from [get_ports {scan_in[*]}]
+  set_false_path -to   [get_ports {scan_out[*]}]
 }
-
-# The scan outputs are not timed at functional speed.
-set_false_path -to   [get_ports {scan_out[*]}]
 
 # ---- resets -----------------------------------------------------------------
 
