@@ -150,20 +150,13 @@ workload = "test=workload +period_ns=0.714"
 # cells that keep their width while new cells are placed, so none of those
 # may move. The fillers that every round places again are not counted.
 #
-# The round's repair resized or re-thresholded 23 cells on the candidate
-# data inputs at the west edge, and the legalizer moved each of them to fit
-# (round 1 on top-route-10).
+# The round's repair resized one hold buffer on a candidate port path, and
+# the legalizer moved it one site to fit (round 1 on top-route-13).
 [frozen]
 start  = "build/bpr_top/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "placement"]
-except = ["hold11897", "hold14868", "hold14897", "input7892", "input7894", "input7901",
-          "input7917", "input7921", "input7924", "input7925", "input7959", "rebuffer3272",
-          "rebuffer7708", "u_cand.accepted_data[18]$_DFF_P_", "u_cand.accepted_data[29]$_DFF_P_",
-          "u_cand.accepted_data[30]$_DFF_P_", "u_cand.accepted_data[32]$_DFF_P_",
-          "u_cand.accepted_data[57]$_DFF_P_", "u_cand.accepted_data[5]$_DFF_P_",
-          "u_cand.accepted_data[74]$_DFF_P_", "u_cand.accepted_data[81]$_DFF_P_",
-          "u_cand.accepted_data[85]$_DFF_P_", "u_cand.accepted_data[93]$_DFF_P_"]
-reason = "on the candidate port paths the round's repair resized or re-thresholded each of these cells (three hold buffers, eight port buffers, two repair buffers and ten candidate input registers), and the legalizer moved each at most 1.8 um across and 1.1 um up or down to fit the new cell; all stay on the same nets and clock"
+except = ["hold15399"]
+reason = "the round's repair resized hold15399, a hold buffer on a candidate port path, and the legalizer moved it one site (0.054 um) east to fit the new cell; it stays on the same nets and clock"
 
 # ---- goals ------------------------------------------------------------------
 
