@@ -187,14 +187,14 @@ signed off, and eight times them for the chip.
    Item                             One block                  Eight blocks
    ===============================  =========================  =========================
    area                             223,140 um2                1.785 mm2
-   power, base at 741 ps            401.0 mW                   3.21 W
-   power, bin at 714 ps             412.5 mW                   3.30 W
+   power, base at 741 ps            401.1 mW                   3.21 W
+   power, bin at 714 ps             412.7 mW                   3.30 W
    supply bumps                     59 VDD, 58 VSS             472 VDD, 464 VSS
    scan chains                      37                         296
    ===============================  =========================  =========================
 
 The power figures are sign-off's at TT under the sustained workload
-(``top-signoff-10a`` and ``top-eco-signoff-10``). The 296 chains need the
+(``top-signoff-13`` and ``top-eco-signoff-13``). The 296 chains need the
 chip's own scan compression or a shared scan bus, which is not part of the
 block. Each block's static drop budget of 3% per rail counts from its own
 bumps, so the chip's grid must hold every bump of every block within its

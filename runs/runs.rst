@@ -99,6 +99,7 @@ extracted parasitics. Area is the standard-cell area without macros.
    top-route-13           bpr_top     route    0.0 (+11.5)  0       +8.9   0         0      5,679     top_mend.rst
    top-eco-13             bpr_top     eco      0.0 (+10.0)  0       +8.3   --        0      --        top_mend.rst
    top-signoff-13         bpr_top     signoff  +11.6        0       +8.3   0         0      5,271     top_mend.rst
+   top-eco-signoff-13     bpr_top     signoff  +8.8         0       +8.2   --        0      5,271     top_mend.rst
    =====================  ==========  =======  ===========  ======  =====  ========  =====  ========  ===================
 
 A WNS of 0.0 means that no endpoint fails; the worst slack follows in

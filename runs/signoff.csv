@@ -51,17 +51,17 @@ bpr_top_eco,bench_samples_per_cycle,2
 bpr_top_eco,bench_system_cycles_per_candidate,53.46
 bpr_top_eco,bench_workload_end_ns,10184.7
 bpr_top_eco,bench_workload_start_ns,63.6
-bpr_top_eco,cell_area_um2,5258.29
+bpr_top_eco,cell_area_um2,5270.58
 bpr_top_eco,core_area_um2,218995
 bpr_top_eco,die_area_um2,223140
-bpr_top_eco,excepted_endpoints,1094
+bpr_top_eco,excepted_endpoints,2213
 bpr_top_eco,exceptions,16
-bpr_top_eco,hold_slack_ns,0.002648
-bpr_top_eco,max_delays_ns,1.455
+bpr_top_eco,hold_slack_ns,0.008225
+bpr_top_eco,max_delays_ns,11.455
 bpr_top_eco,pair_cycles_over_plan,-4.71
 bpr_top_eco,period_ns,0.714
-bpr_top_eco,power_mw,412.53
-bpr_top_eco,setup_slack_ns,0.002449
-bpr_top_eco,synth_cells,22102
-bpr_top_eco,timed_endpoints,32764
-bpr_top_eco,wire_length_um,857745
+bpr_top_eco,power_mw,412.683
+bpr_top_eco,setup_slack_ns,0.008796
+bpr_top_eco,synth_cells,22463
+bpr_top_eco,timed_endpoints,39131
+bpr_top_eco,wire_length_um,845593

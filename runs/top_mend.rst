@@ -176,7 +176,8 @@ in place of the record check.
                                                                           area 2.232e5 um2
    top-signoff-13          13          SIGNOFF PASS   +11.6     +8.3      29 passed; 401.1 mW;
                                                                           IR 1.15/1.19%
-   top-eco-signoff-13      eco-13      not ended      --        --        out of memory, twice
+   top-eco-signoff-13      eco-13      SIGNOFF PASS   +8.8      +8.2      30 passed; 412.7 mW;
+                                                                          IR 1.19/1.22%
    ======================  ==========  =============  ========  ========  =======================
 
 .. code-block:: text
@@ -192,8 +193,18 @@ and the route audit found the scan output's hold miss. The top's bin on
 and third runs were killed by the kernel's out-of-memory handler (exit
 137). The second was stopped by hand after its frozen-layout check failed
 on the exception list of the earlier layout, which commit ``86c769f``
-mended, and the third passed that check before it was killed. The bin's
-layout is therefore not signed off.
+mended. The fourth, ``top-eco-signoff-13``, ran alone in the working
+checkout at commit ``c1e69f0`` and took 85 minutes. Its frozen check found
+no change outside the one listed cell, and its worst fill slew was 256 ps
+at SS against 320 ps.
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  goals        6 of 6 items passed
+   SIGNOFF PASS bpr_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 The own scripts all passed on ``top-route-13`` and its bin: scan shift
 (8 of 8 and 37 of 37 chains), reset check, SLVT share (top 0.0%, bin
@@ -203,8 +214,8 @@ the bin's equivalence, chain shift and SLVT count, and the hand-off.
 6 Not Run
 =========
 
-The top's bin was not signed off on the current layout, and ``make
-signoff`` was not run whole from a clean checkout. The pclk-side paths of ``scan_en`` in shift mode carry a setup bound and no
+``make signoff`` was not run whole from a clean checkout.
+The pclk-side paths of ``scan_en`` in shift mode carry a setup bound and no
 hold check, like the other crossings. The testbench's core reset pulse of
 ``reset_core`` holds ``rst_n`` low across one ``clk`` edge, shorter than
 the two edges of interface section 8.
