@@ -81,8 +81,8 @@ the test or run that covers it. Bench runs are named as ``bench:RUN``.
                                                                     reset reopened ports from stale state.               sweeps one-cycle resets
    S3    high      The core's copy after ``rst_n`` could capture    The core fetches by its own request and              ``bench:config_reset`` (commit as ``rst_n``
                    a shadow that a commit was changing.             acknowledge, during which no commit starts.          ends, at five offsets)
-   S4    medium    ``presetn`` during a commit waiting for its bank The second stage clears the request one ``pclk``     ``bench:config`` (``presetn`` with a commit
-                   could let the core copy a cleared shadow.        cycle before the third resets the shadow.            waiting behind result back-pressure)
+   S4    medium    ``presetn`` during a commit waiting for its      The second stage clears the request one ``pclk``     ``bench:config`` (``presetn`` with a commit
+                   bank could let the core copy a cleared shadow.   cycle before the third resets the shadow.            waiting behind result back-pressure)
    S5    medium    A lowest-index picker queued a candidate         The dispatcher picks an idle engine with an empty    end-to-end trip assertion from acceptance
                    behind a busy engine while others were free.     slot before a busy one.                              to first read whenever an engine is free;
                                                                                                                          ``bench:dispatch``
