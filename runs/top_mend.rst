@@ -211,10 +211,70 @@ The own scripts all passed on ``top-route-13`` and its bin: scan shift
 0.1%), flat timing, routed floorplan check (top 18 of 18), route audit,
 the bin's equivalence, chain shift and SLVT count, and the hand-off.
 
-6 Not Run
+6 Whole Sign-off from a Clean Checkout
+======================================
+
+A clean clone of commit ``4ace4f1``, with ``build`` linked to a folder
+under ``/var/cache`` and an empty home folder, ran ``make release``, which
+is ``make signoff`` with ``--release`` passed to every sign-off run. Its
+build folder had been filled by the same layout targets from a clean clone
+of ``c1e69f0``, which differs from ``4ace4f1`` only in records; every stage
+was up to date by its content stamp. That build gave the DEFs of the table
+below, the same as those signed off in section 5. The target then ran the
+own scripts, the two engine runs side by side and the two top runs one
+after the other, and ended with "signoff: every step passed" in 2 hours
+and 42 minutes.
+
+.. table:: Layouts of the clean build
+
+   ============  ====================
+   Layout        DEF sha256
+   ============  ====================
+   engine base   ``c73c877469d1aa3a``
+   engine bin    ``09377869f5696124``
+   top base      ``d3af45ae02a2be3a``
+   top bin       ``4b7c1cae90c80116``
+   ============  ====================
+
+Every own script passed: scan shift (8 of 8 and 37 of 37 chains), reset
+check (5 of 5 and 6 of 6 control outputs known), SLVT share (0.0% at both
+levels), flat timing (registers +11.5 ps setup at SS and +5.1 ps hold at
+FF; ports at least +9.3 ps), routed floorplan check, route audit, each ECO
+round's equivalence (EQUIVALENT), chain shift and SLVT count (engine 0.6%,
+top 0.1%), and the hand-off.
+
+Each run went without ``--record``, so its record check compared its
+figures with ``runs/signoff.csv`` as committed, and passed. The lock check
+reads no lock in a clean clone and is not applicable there; ``signoff
+lock`` in the working repository passed (0 of 2 locked files missing or
+changed).
+
+.. table:: Sign-off runs of the clean checkout
+
+   =============================  ==============  ======  ========  =======  ========  =======  =======
+   Run                            Configuration   Period  Setup ps  Hold ps  Power mW  IR drop  Minutes
+   =============================  ==============  ======  ========  =======  ========  =======  =======
+   clean-engine-signoff-11        bpr_engine      741 ps  +15.7     +2.5     78.5      0.91%    17
+   clean-engine-eco-signoff-11    bpr_engine_eco  714 ps  +11.7     +6.2     81.0      0.94%    16
+   clean-top-signoff-13           bpr_top         741 ps  +11.6     +8.3     401.1     1.19%    71
+   clean-top-eco-signoff-13       bpr_top_eco     714 ps  +8.8      +8.2     412.7     1.22%    65
+   =============================  ==============  ======  ========  =======  ========  =======  =======
+
+The IR drop column gives the worse rail. The two engine runs shared the
+machine with each other, and ``clean-top-signoff-13`` with a CI run for
+its first 24 minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS bpr_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bpr_engine_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bpr_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS bpr_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   signoff: every step passed
+
+7 Not Run
 =========
 
-``make signoff`` was not run whole from a clean checkout.
 The pclk-side paths of ``scan_en`` in shift mode carry a setup bound and no
 hold check, like the other crossings. The testbench's core reset pulse of
 ``reset_core`` holds ``rst_n`` low across one ``clk`` edge, shorter than
