@@ -20,10 +20,11 @@ Specification.
 ===================
 
 ``clk`` and ``pclk`` are asynchronous to each other, and the block needs no
-phase relation between them. In functional mode ``clk`` must run at least 2.5
-times as fast as ``pclk``. The core then sees a commit request that
-``presetn`` clears before the shadow is reset, so that a commit waiting for
-its bank never copies the reset values. ``pclk`` may stop at any time. The
+phase relation between them. In functional mode ``clk`` must run at least 5
+times as fast as ``pclk``. The core then answers each change of a handshake
+from the APB side within one ``pclk`` cycle, so that a commit waiting for its
+bank never copies the reset values and ``presetn`` never ends a status
+snapshot's handshake early. ``pclk`` may stop at any time. The
 core runs on, and its fetch after ``rst_n``, commits and status snapshots wait
 until ``pclk`` runs again.
 

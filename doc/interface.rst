@@ -220,7 +220,9 @@ into its idle bank. A commit written while the core fetches the shadow after
 ``rst_n`` keeps the working registers as they were at the write and starts once
 the fetch has ended. The status counters wrap and are snapshots that the core sends
 continually. A read can be up to 150 ns old, and the first snapshot after
-``presetn`` can predate its assertion.
+``presetn`` can predate its assertion. While ``rst_n`` is asserted, and until
+the core's fetch after it has ended, a read shows the last snapshot from
+before ``rst_n``.
 
 6 Engine Ports
 ==============
